@@ -54,7 +54,8 @@ scan_out           out  16     .         Scan chain outputs
 
 A beat is transferred in a ``clk`` cycle in which ``rx_valid`` and
 ``rx_ready`` are both high. A sector is 3,456 beats, and ``rx_last`` marks
-its last. The sector takes the ``rx_id`` of its first beat.
+its last. The sector takes the ``rx_id`` of its first beat. The ``rx_id`` of a dropped
+beat is ignored.
 
 Framing follows ``rx_last``. A sector whose ``rx_last`` comes on beat
 ``q < 3455`` is completed with padding symbols (hard decision 0,
@@ -88,7 +89,8 @@ The register port is a four-phase handshake on ``cfg_clk``. The requester
 drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``,
 and holds all four until ``reg_ack`` rises. The block performs the access
 and raises ``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is high
-and zero otherwise. The requester then lowers ``reg_req``, and the block
+and zero otherwise. For a write it shows the register's value before the
+write. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack`` in the next cycle or later. A new request may start once
 ``reg_ack`` is low. A write takes effect in the register file in the cycle
 in which ``reg_ack`` rises. Reads of ``ID``, ``CONTROL`` and ``STATUS`` are
@@ -122,7 +124,11 @@ overflowed uncorrectable. Clear, it is decoded errors-only. Unused
 ``CONTROL`` bits read as zero.
 
 Counters are 32 bits wide, wrap at 2^32, ignore writes and are cleared by
-the core reset only.
+the core reset only. ``CODEWORDS``, ``CODEWORDS_FAIL`` and ``PASSES`` count
+at each codeword end, including codewords of a sector that never completes.
+``RS_CORRECTED`` counts the bytes changed at all 36 positions of an RS
+codeword, parity positions included, although the parity bytes never leave
+the block. An erased byte whose solved error value is zero is not counted.
 
 4.3 Settings crossing
 ---------------------
@@ -147,9 +153,15 @@ waiting.
 =========
 
 Each reset input is synchronised into its own domain by two flip-flops and
-then acts as a synchronous reset. The block is in reset from the third
-rising edge of its clock after the reset input falls until the third edge
-after it rises.
+then acts as a synchronous reset. On ``cfg_clk`` the register file is
+cleared from the third rising edge after ``cfg_rst_n`` falls, and the first
+edge that no longer clears it is the third after ``cfg_rst_n`` rises. On
+``clk`` the reset passes one further register, and ``rx_ready`` is cleared
+one edge ahead of the logic behind it. ``rx_ready`` is low from the third
+rising edge after ``rst_n`` falls, the core logic is cleared from the
+fourth, and after ``rst_n`` rises the fourth edge is the first that no
+longer clears it and the first at which ``rx_ready`` can rise. A beat taken
+at the third edge is lost with the rest of the sector.
 
 A core reset alone (``rst_n``) clears the packer, decoder, RS path and
 counters. Beats accepted before it acts are lost. A sector being sent stops

@@ -138,17 +138,28 @@ module sector_drain (
     end
   end
 
+  // sideband known after reset
   always_ff @(posedge clk) begin
-    if (load_output && skid_valid) begin
-      m_axis_tdata <= skid_data;
+    if (core_reset) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tid   <= 2'd0;
+      m_axis_tuser <= 2'd0;
+    end else if (load_output && skid_valid) begin
       m_axis_tlast <= skid_last;
       m_axis_tid   <= skid_id;
       m_axis_tuser <= skid_user;
     end else if (load_output && take) begin
-      m_axis_tdata <= buffer_data;
       m_axis_tlast <= beat == LAST_BEAT;
       m_axis_tid   <= sector_id;
       m_axis_tuser <= sector_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_output && skid_valid) begin
+      m_axis_tdata <= skid_data;
+    end else if (load_output && take) begin
+      m_axis_tdata <= buffer_data;
     end
     if (!load_output && take) begin
       skid_data <= buffer_data;
