@@ -77,7 +77,16 @@ module fec_decoder (
     .data_out (cfg_core_reset_n)
   );
 
-  assign core_reset     = ~core_reset_n;
+  logic core_reset_early;
+
+  // The logic leaves and enters reset one cycle after rx_ready's register,
+  // so no read-channel beat is taken in a cycle that the reset clears.
+  assign core_reset_early = ~core_reset_n;
+
+  always_ff @(posedge clk) begin
+    core_reset <= core_reset_early;
+  end
+
   assign cfg_reset      = ~cfg_reset_n;
   assign cfg_core_reset = ~cfg_core_reset_n;
 
@@ -108,6 +117,7 @@ module fec_decoder (
   rx_packer u_rx_packer (
     .clk          (clk),
     .core_reset   (core_reset),
+    .ready_reset  (core_reset_early),
     .rx_valid     (rx_valid),
     .rx_ready     (rx_ready),
     .rx_data      (rx_data),
@@ -180,10 +190,9 @@ module fec_decoder (
   logic [95:0]        check_flags;
   logic [2:0]         row_enable;
   logic [14:0]        row_shift_forward;
-  logic [107:0]       row_scale_forward;
   logic [14:0]        row_shift_backward;
+  logic [107:0]       row_scale_stored;
   logic [107:0]       row_scale_backward;
-  logic [2:0]         row_replace;
   logic [2:0][191:0]  row_candidate;
   logic [31:0]        lane_enable;
   logic [31:0]        lane_select;
@@ -218,10 +227,9 @@ module fec_decoder (
     .check_flags             (check_flags),
     .row_enable              (row_enable),
     .row_shift_forward       (row_shift_forward),
-    .row_scale_forward       (row_scale_forward),
     .row_shift_backward      (row_shift_backward),
+    .row_scale_stored        (row_scale_stored),
     .row_scale_backward      (row_scale_backward),
-    .row_replace             (row_replace),
     .lane_enable             (lane_enable),
     .lane_select             (lane_select),
     .lane_pass_zero          (lane_pass_zero),
@@ -257,10 +265,9 @@ module fec_decoder (
       .scan_en        (scan_en),
       .enable         (row_enable[r]),
       .shift_forward  (row_shift_forward[5*r +: 5]),
-      .scale_forward  (row_scale_forward[36*r +: 36]),
       .shift_backward (row_shift_backward[5*r +: 5]),
+      .scale_stored   (row_scale_stored[36*r +: 36]),
       .scale_backward (row_scale_backward[36*r +: 36]),
-      .replace        (row_replace[r]),
       .delta          (lane_delta),
       .candidate      (row_candidate[r]),
       .check_flags    (check_flags[32*r +: 32])

@@ -40,10 +40,9 @@ module ldpc_ctrl
   input  logic [95:0]  check_flags,
   output logic [2:0]   row_enable,
   output logic [14:0]  row_shift_forward,
-  output logic [107:0] row_scale_forward,
   output logic [14:0]  row_shift_backward,
+  output logic [107:0] row_scale_stored,
   output logic [107:0] row_scale_backward,
-  output logic [2:0]   row_replace,
 
   // lanes
   output logic [31:0]  lane_enable,
@@ -227,32 +226,76 @@ module ldpc_ctrl
   // ----------------------------------------------------------------
   // Row and lane controls, one copy per row and per lane
   // ----------------------------------------------------------------
-  // coefficients in matrix form, column k holding coefficient * x^k
-  logic [107:0] scale_forward;
+  // The syndrome registers of row r hold h[r][j]^-1 * S, j being the
+  // column that the next cycle A reads. Each update rescales them from
+  // the column now in cycle A to the next, and scales the returned delta
+  // to the same column. Every factor is nonzero, so the flags hold.
+  logic [17:0]  issue_inverse;
+  logic [17:0]  data_coefficient;
+  logic [17:0]  vote_coefficient;
+  logic [17:0]  stored_ratio;
+  logic [17:0]  backward_ratio;
+  logic [107:0] scale_stored;
   logic [107:0] scale_backward;
+  logic         replace;
+
+  // inverse of the issue column
+  // It must change only with the column: a change while the column holds
+  // scales the kept syndromes and the returned deltas by unequal factors.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (start) begin
+        issue_inverse[6*r +: 6] <= COEF_INV[r][0];
+      end else if (!free) begin
+        issue_inverse[6*r +: 6] <= inverse_of(r, issue_column == LAST_COLUMN ? 5'd0 : issue_column + 5'd1);
+      end
+    end
+  end
+
+  // coefficients of the data and vote columns
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      data_coefficient[6*r +: 6] <= coefficient_of(r, issue_column);
+      vote_coefficient[6*r +: 6] <= coefficient_of(r, forward_column);
+    end
+  end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
+    gf64_mul u_stored_ratio (
+      .a       (issue_inverse[6*r +: 6]),
+      .b       (data_coefficient[6*r +: 6]),
+      .product (stored_ratio[6*r +: 6])
+    );
+    gf64_mul u_backward_ratio (
+      .a       (issue_inverse[6*r +: 6]),
+      .b       (vote_coefficient[6*r +: 6]),
+      .product (backward_ratio[6*r +: 6])
+    );
+
+    // matrix form, column k holding ratio * x^k
     for (genvar k = 0; k < 6; k++) begin : g_power
-      gf64_mul u_forward (
-        .a       (inverse_of(r, data_column)),
+      gf64_mul u_stored (
+        .a       (stored_ratio[6*r +: 6]),
         .b       (6'(1 << k)),
-        .product (scale_forward[36*r + 6*k +: 6])
+        .product (scale_stored[36*r + 6*k +: 6])
       );
       gf64_mul u_backward (
-        .a       (coefficient_of(r, vote_column)),
+        .a       (backward_ratio[6*r +: 6]),
         .b       (6'(1 << k)),
         .product (scale_backward[36*r + 6*k +: 6])
       );
     end
   end
 
+  // slot 0 replaces the syndromes
+  assign replace = vote_pass == 4'd0 && vote_column == 5'd0;
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
       row_shift_forward[5*r +: 5]  <= shift_of(r, data_column);
       row_shift_backward[5*r +: 5] <= 5'd0 - shift_of(r, vote_column);
-      row_replace[r]               <= vote_pass == 4'd0 && vote_column == 5'd0;
     end
-    row_scale_forward  <= scale_forward;
+    row_scale_stored   <= scale_stored & {108{~replace}};
     row_scale_backward <= scale_backward;
     lane_select        <= {32{issue_bank}};
     lane_pass_zero     <= {32{forward_pass == 4'd0}};

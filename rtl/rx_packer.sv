@@ -6,6 +6,7 @@
 module rx_packer (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         ready_reset,
 
   input  logic         rx_valid,
   output logic         rx_ready,
@@ -114,7 +115,7 @@ module rx_packer (
   assign drain_next = ~word_complete_next | ~chan_full_next[fill_buffer_next];
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset | ready_reset) begin
       rx_ready <= 1'b0;
     end else begin
       rx_ready <= ~padding_next & (~hold_valid_next | drain_next);

@@ -9,10 +9,9 @@ module syndrome_row (
   input  logic         scan_en,
   input  logic         enable,
   input  logic [4:0]   shift_forward,
-  input  logic [35:0]  scale_forward,
   input  logic [4:0]   shift_backward,
+  input  logic [35:0]  scale_stored,
   input  logic [35:0]  scale_backward,
-  input  logic         replace,
   input  logic [191:0] delta,
   output logic [191:0] candidate,
   output logic [31:0]  check_flags
@@ -20,9 +19,9 @@ module syndrome_row (
 
   logic         gated_clk;
   logic [191:0] syndrome;
-  logic [191:0] scaled;
   logic [191:0] returned;
   logic [191:0] update;
+  logic [191:0] kept;
 
   // clock gate
   clock_gate u_clock_gate (
@@ -33,16 +32,10 @@ module syndrome_row (
   );
 
   // forward path, cycle A
-  for (genvar c = 0; c < 32; c++) begin : g_forward
-    gf64_scale u_scale (
-      .a       (syndrome[6*c +: 6]),
-      .matrix  (scale_forward),
-      .product (scaled[6*c +: 6])
-    );
-  end
-
+  // The registers hold h^-1 * S for the column of the next cycle A, so
+  // this path is a rotation only.
   cyclic_shifter u_forward (
-    .data_in  (scaled),
+    .data_in  (syndrome),
     .amount   (shift_forward),
     .data_out (candidate)
   );
@@ -62,12 +55,21 @@ module syndrome_row (
     );
   end
 
-  // syndrome registers
-  always_ff @(posedge gated_clk) begin
-    syndrome <= update ^ (syndrome & {192{~replace}});
+  // rescale to the next column, zero matrix on replace
+  for (genvar c = 0; c < 32; c++) begin : g_stored
+    gf64_scale u_scale (
+      .a       (syndrome[6*c +: 6]),
+      .matrix  (scale_stored),
+      .product (kept[6*c +: 6])
+    );
   end
 
-  // check flags
+  // syndrome registers
+  always_ff @(posedge gated_clk) begin
+    syndrome <= update ^ kept;
+  end
+
+  // check flags, unchanged by a nonzero scale
   for (genvar c = 0; c < 32; c++) begin : g_flag
     assign check_flags[c] = |syndrome[6*c +: 6];
   end
