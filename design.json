@@ -30,26 +30,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",     "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": true}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "fec_decoder_tb",
-    "files": ["tb/fec_decoder_tb.sv"],
+    "files": [
+      "tb/fec_decoder_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=framing",
+      "+test=single_errors",
+      "+test=overflow",
+      "+test=uncorrectable",
+      "+test=fail_then_clean",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=stream"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/fec_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fec_decoder_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fec_decoder_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -89,8 +89,9 @@ The register port is a four-phase handshake on ``cfg_clk``. The requester
 drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``,
 and holds all four until ``reg_ack`` rises. The block performs the access
 and raises ``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is high
-and zero otherwise. For a write it shows the register's value before the
-write. The requester then lowers ``reg_req``, and the block
+and zero otherwise. For a write it shows the value that a read would have
+returned before the write at ``ID``, ``CONTROL`` and ``STATUS``, and zero
+at every other address. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack`` in the next cycle or later. A new request may start once
 ``reg_ack`` is low. A write takes effect in the register file in the cycle
 in which ``reg_ack`` rises. Reads of ``ID``, ``CONTROL`` and ``STATUS`` are
