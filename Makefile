@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of fec_decoder
+# ------------------------------------------------------------------
+
+DESIGN  := fec_decoder
+BUILD   := build
+CONFIG  := signoff/$(DESIGN).toml
+THREADS ?= 8
+PYTHON  ?= python3
+
+.PHONY: all test model cases bench function early slvt own-checks signoff views picture clean
+
+all: final
+
+include tools/tools.mk
+include flow/flow.mk
+
+FINAL_DEF     = $(STAGES)/6_final.def
+FINAL_NETLIST = $(STAGES)/6_final.v
+VIEWS         = $(BUILD)/views
+
+# ------------------------------------------------------------------
+# Model and cases
+# ------------------------------------------------------------------
+model:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+rtl/fec_code_pkg.sv doc/code_table.rst: model/code_table.py
+	$(PYTHON) model/code_table.py
+
+# ------------------------------------------------------------------
+# Function and early sign-off
+# ------------------------------------------------------------------
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+slvt: $(PLACED_DEF)
+	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+test: model function place check-floorplan equiv early xcheck slvt
+
+# ------------------------------------------------------------------
+# Sign-off of the routed block and the own checks
+# ------------------------------------------------------------------
+own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
+	$(MAKE) xcheck
+	$(MAKE) xcheck XCHECK_NETLIST=$(abspath $(FINAL_NETLIST))
+	$(MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST))
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
+	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+
+signoff: final $(FINAL_NETLIST)
+	signoff run $(CONFIG)
+	$(MAKE) own-checks
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------
+# config.mk
+# Stock flow settings of fec_decoder
+# ------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME     = fec_decoder
+export DESIGN_NICKNAME = fec_decoder
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+# The netlist comes from the project's own synthesis step. The stock
+# flow drops SDC_FILE after synthesis, so the hooks that read the SDC
+# again take it from FLOW_SDC_FILE.
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export VERILOG_FILES       = $(SYNTH_NETLIST)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/fec_decoder_func.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
+
+# ------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------
+# The platform's default corner is the fast one, and the steps that time
+# a single corner take the slow one
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_MASTERS = fakeram7_64x256 fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The SRAM views are typical only and serve both corners
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The register files have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+# floorplan.tcl sizes the die from the first two. The margin is eight
+# rows and forty sites, so the core starts on the placement grid.
+export CORE_TARGET_UTILIZATION = 46
+export DIE_ASPECT_RATIO        = 1.2
+export CORE_MARGIN             = 2.16
+
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/io_place.tcl
+export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Ring free of rows around each macro
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+# Signals on M1 to M7 and the clock from M4 up, with M8 and M9 for power
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS                   = 16
+
+# The cells take under a third of the free core, which is sized for
+# wires, so they are spread to this density rather than packed
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# cts.tcl reads the SDC again behind the tree and repairs. The hold
+# margin is in ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

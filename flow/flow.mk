@@ -1,0 +1,156 @@
+# ------------------------------------------------------------------
+# flow.mk
+# Stage targets of the physical flow of fec_decoder
+# ------------------------------------------------------------------
+
+PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK     ?= $(PROJECT_DIR)/build/flow
+RTL_FILE_LIST ?= $(PROJECT_DIR)/rtl/files.f
+NUM_CORES     ?= $(or $(THREADS),8)
+FLOW_HOME     ?= /opt/orfs/flow
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+RTL_LISTED    = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(RTL_FILE_LIST) 2>/dev/null)
+RTL_SOURCES   = $(foreach file,$(RTL_LISTED),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
+SYNTH_DIR     = $(FLOW_WORK)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/fec_decoder.v
+SYNTH_SDC     = $(PROJECT_DIR)/constraints/fec_decoder_func.sdc
+
+STAGES  = $(FLOW_WORK)/results/asap7/fec_decoder/base
+LOGS    = $(FLOW_WORK)/logs/asap7/fec_decoder/base
+REPORTS = $(FLOW_WORK)/reports/asap7/fec_decoder/base
+
+PLACED_DEF    = $(STAGES)/3_3_place_gp.def
+EQUIV_NETLIST = $(STAGES)/3_3_place_gp.v
+EQUIV_DIR     = $(FLOW_WORK)/equiv
+
+# ------------------------------------------------------------------
+# Stock flow
+# ------------------------------------------------------------------
+# The netlist and SDC are copied in by this file, so the stock flow is
+# told never to rebuild them. The platform sets its own dont-use list,
+# which only the command line overrides. Scan flops and clock gates
+# must stay usable, and DFFHQx4 has no scan twin.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+STOCK_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+             SYNTH_NETLIST=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
+             DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+             -o $(STAGES)/1_2_yosys.v -o $(STAGES)/1_2_yosys.sdc
+
+FLOW_SETTINGS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/flow.mk
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+.PHONY: synth
+synth: $(STAGES)/1_synth.odb
+
+$(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_SOURCES) $(SYNTH_SDC) $(SYNTH_TOOL_FILES)
+	$(SYNTH_RECIPE)
+
+$(STAGES)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(STAGES)
+	cp $< $@
+
+$(STAGES)/1_2_yosys.sdc: $(SYNTH_SDC)
+	mkdir -p $(STAGES)
+	cp $< $@
+
+$(STAGES)/1_synth.odb: $(STAGES)/1_2_yosys.v $(STAGES)/1_2_yosys.sdc
+	$(STOCK_FLOW) do-1_synth
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+.PHONY: floorplan
+floorplan: $(STAGES)/2_floorplan.odb
+
+$(STAGES)/2_1_floorplan.odb: $(STAGES)/1_synth.odb $(PROJECT_DIR)/flow/floorplan.tcl \
+                             $(PROJECT_DIR)/flow/scan_swap.tcl $(FLOW_SETTINGS)
+	$(STOCK_FLOW) do-2_1_floorplan
+
+$(STAGES)/2_2_floorplan_macro.odb: $(STAGES)/2_1_floorplan.odb $(PROJECT_DIR)/flow/macro_place.tcl \
+                                   $(PROJECT_DIR)/flow/io_place.tcl
+	$(STOCK_FLOW) do-2_2_floorplan_macro
+
+$(STAGES)/2_3_floorplan_tapcell.odb: $(STAGES)/2_2_floorplan_macro.odb
+	$(STOCK_FLOW) do-2_3_floorplan_tapcell
+
+$(STAGES)/2_floorplan.odb: $(STAGES)/2_3_floorplan_tapcell.odb $(PROJECT_DIR)/flow/pdn.tcl
+	$(STOCK_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+# place ends at global placement, which is what continuous integration
+# runs. detail_place goes on to the legal placement that the clock tree
+# starts from.
+.PHONY: place detail_place
+place: $(PLACED_DEF) $(REPORTS)/3_checks.log
+detail_place: $(STAGES)/3_place.odb
+
+$(STAGES)/3_1_place_gp_skip_io.odb: $(STAGES)/2_floorplan.odb $(PROJECT_DIR)/flow/scan_stitch.tcl
+	$(STOCK_FLOW) do-3_1_place_gp_skip_io
+
+$(STAGES)/3_3_place_gp.odb: $(STAGES)/3_1_place_gp_skip_io.odb
+	$(STOCK_FLOW) do-3_2_place_iop do-3_3_place_gp
+
+$(STAGES)/3_place.odb: $(STAGES)/3_3_place_gp.odb
+	$(STOCK_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# DEF and netlist of a placed stage, for the early sign-off run, the
+# floorplan check and the equivalence check
+$(STAGES)/%.def: $(STAGES)/%.odb
+	$(STOCK_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_def \
+	    ODB_FILE=$< DEF_FILE=$@
+
+$(STAGES)/%.v: $(STAGES)/%.odb
+	$(STOCK_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=$*_verilog \
+	    ODB_FILE=$< VERILOG_FILE=$@
+
+# Constraints, macro legality and supplies of the placed design
+$(REPORTS)/3_checks.log: $(STAGES)/3_3_place_gp.odb $(PROJECT_DIR)/flow/check_place.tcl $(SYNTH_SDC)
+	$(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_checks \
+	    CHECK_ODB=$(STAGES)/3_3_place_gp.odb
+	cp $(LOGS)/3_checks.log $@
+
+# ------------------------------------------------------------------
+# Clock tree, routing and final
+# ------------------------------------------------------------------
+.PHONY: cts route final
+cts: $(STAGES)/4_cts.odb
+route: $(STAGES)/5_route.odb
+final: $(STAGES)/6_final.def $(STAGES)/6_final.gds
+
+$(STAGES)/4_cts.odb: $(STAGES)/3_place.odb $(PROJECT_DIR)/flow/cts.tcl
+	$(STOCK_FLOW) do-4_1_cts do-4_cts
+
+$(STAGES)/5_route.odb: $(STAGES)/4_cts.odb
+	$(STOCK_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(STAGES)/6_final.def: $(STAGES)/5_route.odb $(PROJECT_DIR)/flow/final.tcl
+	$(STOCK_FLOW) do-finish
+
+$(STAGES)/6_final.gds: $(STAGES)/6_final.def
+	$(STOCK_FLOW) do-gds
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+.PHONY: check-floorplan equiv
+check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+	    --config $(PROJECT_DIR)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_TOOL_FILES)
+	$(EQUIV_RECIPE)
+	touch $@
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_WORK)
