@@ -67,5 +67,15 @@ signoff: final $(FINAL_NETLIST)
 	signoff run $(CONFIG)
 	$(MAKE) own-checks
 
+# ------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------
+# The supply nets are left out of the picture's DEF, so that the M8 and
+# M9 mesh does not hide the cells
+picture: $(FINAL_DEF)
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FINAL_DEF) > $(BUILD)/picture.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/picture.def LAYOUT_PNG=$(abspath doc/images/layout.png) \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
 clean:
 	rm -rf $(BUILD)/*

@@ -112,7 +112,7 @@ proc output_net {inst pin} {
 proc new_buffer {cell name input_net x y {keep 0}} {
     set block  [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]

@@ -1,0 +1,20 @@
+.. ------------------------------------------------------------------
+.. runs.rst
+.. Table of the layout and sign-off runs of fec_decoder
+.. ------------------------------------------------------------------
+
+================
+Runs of the Block
+================
+
+The table below lists every run that decided something. Slacks are the
+worst of all modes and corners that the run timed, in ps. Area is the
+standard-cell area without fill, in um2. A record of each run stands beside
+this table under its number.
+
+===  ===========  ==================  ======  ====  ======  ========  ====  =====  =================================
+Run  Commit       Stage reached       WNS     TNS   Hold    Overflow  DRC   Area   Outcome
+===  ===========  ==================  ======  ====  ======  ========  ====  =====  =================================
+001  3145f60      Synthesis           +4      0     .       .         .     5,879  45,776 cells, outline computed
+002  ca5fd46      GDS, sign-off       +48.1   0     -33.9   0         0     7,083  SIGNOFF FAIL, 17 checks passed
+===  ===========  ==================  ======  ====  ======  ========  ====  =====  =================================
