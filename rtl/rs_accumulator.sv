@@ -263,8 +263,14 @@ module rs_accumulator
       end else if (fold_suspect[h] && count == LIST_LENGTH) begin
         erasure_half[27] = 1'b1;
       end else if (fold_suspect[h]) begin
-        erasure_half[6*count[1:0] +: 6] = fold_position;
-        erasure_half[24 +: 3]           = count + 3'd1;
+        // constant slices: a variable one simulates wrongly as a netlist
+        case (count[1:0])
+          2'd0: erasure_half[5:0]   = fold_position;
+          2'd1: erasure_half[11:6]  = fold_position;
+          2'd2: erasure_half[17:12] = fold_position;
+          2'd3: erasure_half[23:18] = fold_position;
+        endcase
+        erasure_half[24 +: 3] = count + 3'd1;
       end
     end
 
