@@ -194,4 +194,5 @@ otherwise holds the last valid word. The pass-through has no reset.
 In scan shift mode ``scan_en`` and ``test_mode`` are high, and both clocks
 run at 10 ns. The block has 16 scan chains, ``scan_in[k]`` to
 ``scan_out[k]``, each on one clock domain. In functional mode both inputs
-are held low.
+are held low. While ``test_mode`` is high, the nine memories are neither
+read nor written, so scan shift leaves their contents unchanged.
