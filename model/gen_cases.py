@@ -10,7 +10,7 @@ import random
 import sys
 
 import reed_solomon
-from code_table import INFO_COLUMNS, INFO_SYMBOLS, REPOSITORY, ROWS, SIZE, SYMBOLS, load
+from code_table import COLUMNS, INFO_COLUMNS, INFO_SYMBOLS, REPOSITORY, ROWS, SIZE, SYMBOLS, load
 from fec_model import COUNTER_NAMES, FecModel
 from ldpc_decoder import LdpcDecoder
 from read_channel import BEATS_PER_SECTOR, Beat, codeword_beats
@@ -283,7 +283,7 @@ def case_mixed(directory):
 def case_framing(directory):
     generator = random.Random(303)
     plans = []
-    for pickup in (2, 0, 1, 3):
+    for pickup in (2, 0, 1, 3, 2):
         plan = SectorPlan(generator, pickup)
         for codeword in plan.codewords:
             add_random_errors(generator, codeword, generator.randrange(0, 6))
@@ -302,17 +302,21 @@ def case_framing(directory):
     words = plans[2].words()
     words.insert(7 * 432 + 300, words[7 * 432 + 300])
     beats += [Beat(word, index == len(words) - 1, plans[2].pickup) for index, word in enumerate(words)]
+    long_sector = len(words)
 
-    # D: normal
-    beats += plans[3].beats()
+    # D: beat 3455 never sent, rx_last on beat 3454, in the second sector buffer
+    words = plans[3].words()[:-1]
+    beats += [Beat(word, index == len(words) - 1, plans[3].pickup) for index, word in enumerate(words)]
+
+    # E: normal, at once behind D
+    beats += plans[4].beats()
 
     summary, results = write_case(directory, "framing", beats)
-    require(len(words) == BEATS_PER_SECTOR + 1, "framing: C is not one beat long")
-    require([result.framing_error for result in results] == [True, False, True, False],
+    require(long_sector == BEATS_PER_SECTOR + 1, "framing: C is not one beat long")
+    require([result.framing_error for result in results] == [True, False, True, True, False],
             "framing: framing errors misplaced")
-    require(results[1].data == plans[1].data and results[3].data == plans[3].data,
-            "framing: B or D did not decode")
-    require(results[1].user() == 0 and results[3].user() == 0, "framing: B or D flagged")
+    require(all(results[n].data == plans[n].data for n in (1, 3, 4)), "framing: B, D or E did not decode")
+    require(results[1].user() == 0 and results[4].user() == 0, "framing: B or E flagged")
     return summary
 
 
@@ -467,6 +471,33 @@ def case_pass_limit_4(directory):
     return summary
 
 
+def dense_sector(generator, pickup, low, high, error_reliabilities):
+    # Random reliabilities, dense random errors
+    plan = SectorPlan(generator, pickup)
+    for codeword in plan.codewords:
+        codeword.reliability = [generator.choice((0, 1, 2, 3, 3, 3)) for _ in range(SYMBOLS)]
+        add_random_errors(generator, codeword, generator.randrange(low, high + 1), error_reliabilities)
+    return plan
+
+
+def covers_lanes(plan):
+    lanes = {symbol % SIZE for codeword in plan.codewords for symbol in codeword.errors}
+    columns = {symbol // SIZE for codeword in plan.codewords for symbol in codeword.errors}
+    return len(lanes) == SIZE and len(columns) == COLUMNS
+
+
+def case_dense(directory):
+    generator = random.Random(4025)
+    plans = [dense_sector(generator, 2, 8, 32, (0, 0, 1, 1, 2)),
+             dense_sector(generator, 1, 64, 128, (0, 1, 2, 3))]
+    summary, results = write_case(directory, "dense", [beat for plan in plans for beat in plan.beats()])
+    require(all(covers_lanes(plan) for plan in plans), "dense: a lane or column without errors")
+    first = [decoded.failed for decoded in results[0].codewords]
+    require(0 < sum(first) < CODEWORDS, "dense: first sector not mixed")
+    require(all(decoded.failed for decoded in results[1].codewords), "dense: second sector decoded")
+    return summary
+
+
 CASES = {
     "workload":        case_workload,
     "mixed":           case_mixed,
@@ -477,6 +508,7 @@ CASES = {
     "fail_then_clean": case_fail_then_clean,
     "pass_limit_4":    case_pass_limit_4,
     "tail_failed":     case_tail_failed,
+    "dense":           case_dense,
 }
 
 

@@ -11,7 +11,7 @@ module fec_decoder_tb;
   // ----------------------------------------------------------------
   // Sizes and limits
   // ----------------------------------------------------------------
-  localparam int          RX_BEATS_MAX     = 16384;
+  localparam int          RX_BEATS_MAX     = 20480;
   localparam int          AXIS_BEATS_MAX   = 4096;
   localparam int          COUNTERS         = 7;
   localparam int          SECTOR_BEATS     = 3456;
@@ -267,6 +267,8 @@ module fec_decoder_tb;
   bit            ready_level;
   bit            axis_held;
   bit   [68:0]   axis_held_beat;
+  bit   [68:0]   axis_previous_beat;
+  bit            axis_previous_known;
   int            axis_beats;
   int            axis_sector_beat;
   int            sectors_seen;
@@ -444,6 +446,13 @@ module fec_decoder_tb;
         report_error($sformatf("m_axis beat changed while held: %h, was %h", beat, axis_held_beat));
       end
     end
+
+    // Sector stream: between beats the outputs hold the last beat
+    if (!core_in_reset && axis_previous_known && m_axis_tvalid !== 1'b1 && beat !== axis_previous_beat) begin
+      report_error($sformatf("m_axis outputs changed while m_axis_tvalid is low: %h, was %h", beat, axis_previous_beat));
+    end
+    axis_previous_beat  = beat;
+    axis_previous_known = !core_in_reset;
 
     // Sector stream: ready for the next edge
     m_axis_tready = next_ready();
@@ -1193,6 +1202,38 @@ module fec_decoder_tb;
     register_expect(counter_address(CODEWORDS), 32'd0, "codewords after core reset");
     wait_drained(drain_limit(), 1'b0, "single_errors after core reset");
     check_counters("single_errors after core reset");
+
+    // Counter reads that meet the core reset on their way
+    for (int offset = 0; offset < 2; offset++) begin
+      counter_read_at_core_reset(offset);
+    end
+  endtask
+
+  // rst_n falls at the first clk drive point after the request or one
+  // cfg_clk cycle later, so that the reset reaches the register port
+  // while the read waits for the core
+  task automatic counter_read_at_core_reset(input int offset);
+    bit [31:0] value;
+    bit [31:0] counted;
+    counted = counter_sum[PASSES];
+    fork
+      register_read(counter_address(PASSES), value);
+      begin
+        cfg_point();
+        cfg_cycles(offset);
+        core_point();
+        rst_n = 1'b0;
+      end
+    join
+    if (value !== 32'd0 && value !== counted) begin
+      report_error($sformatf("counter read across the core reset: %0d, expected 0 or %0d", value, counted));
+    end
+    wait_core_reset();
+    core_cycles(8);
+    rst_n = 1'b1;
+    wait_core_running();
+    register_expect(ADDRESS_STATUS, 32'd0, "status after a counter read across the core reset");
+    register_expect(counter_address(PASSES), 32'd0, "counter after a counter read across the core reset");
   endtask
 
   // Counters of the reference model for the pass_limit_4 input at limit
@@ -1366,18 +1407,21 @@ module fec_decoder_tb;
 
   // Cases of one setting back to back, under backpressure
   task automatic test_stream();
-    string names[5];
-    names      = '{"single_errors", "uncorrectable", "fail_then_clean", "overflow_policy0", "tail_failed"};
+    string names[6];
+    int    beats;
+    names      = '{"single_errors", "uncorrectable", "fail_then_clean", "overflow_policy0", "tail_failed", "dense"};
     ready_mode = READY_LONG_LOW;
     rx_gaps    = 1'b1;
+    beats      = 0;
     foreach (names[i]) begin
       read_case(names[i]);
       if (case_control != CONTROL_DEFAULT) begin
         fail_now($sformatf("stream: case %s needs other settings", names[i]));
       end
       queue_case(1'b1);
+      beats += case_rx_beats;
     end
-    wait_drained(6 * 5 * SECTOR_BEATS + 30000, 1'b1, "stream");
+    wait_drained(6 * beats + 30000, 1'b1, "stream");
     check_counters("stream");
   endtask
 
@@ -1445,6 +1489,8 @@ module fec_decoder_tb;
     ready_level          = 1'b1;
     axis_held            = 1'b0;
     axis_held_beat       = 69'd0;
+    axis_previous_beat   = 69'd0;
+    axis_previous_known  = 1'b0;
     axis_beats           = 0;
     axis_sector_beat     = 0;
     sectors_seen         = 0;
