@@ -19,6 +19,7 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export VERILOG_FILES       = $(SYNTH_NETLIST)
 export SDC_FILE            = $(PROJECT_DIR)/constraints/fec_decoder_func.sdc
 export FLOW_SDC_FILE       = $(SDC_FILE)
+export SHIFT_SDC_FILE      = $(PROJECT_DIR)/constraints/fec_decoder_shift.sdc
 
 # ------------------------------------------------------------------
 # Libraries and corners
@@ -63,9 +64,10 @@ export MACRO_ROWS_HALO_Y = 2.16
 # ------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------
-# Signals on M1 to M7 and the clock from M4 up, with M8 and M9 for power
+# Signals on M2 to M7, with M8 and M9 for power. The clock layers bind
+# the trunk and branch nets, which reach no register, to M6 and M7.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # ------------------------------------------------------------------
@@ -83,11 +85,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
-# cts.tcl reads the SDC again behind the tree and repairs. The hold
-# margin is in ps.
+# cts_setup.tcl picks the tree's cells and its wire values. cts.tcl
+# reads the SDC again behind the tree and repairs in both modes. Skew
+# and hold margins are in ps.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_setup.tcl
+export CTS_ARGS               = -max_skew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# Extra hold margin of the scan input paths in shift mode, in ps
+export SCAN_INPUT_HOLD_MARGIN = 25
 
 # ------------------------------------------------------------------
 # Final report

@@ -1,8 +1,11 @@
 # ------------------------------------------------------------------
 # cts.tcl
-# Constraints read again behind the tree, then repair
+# Constraints again behind the tree, repair in both modes
 # ------------------------------------------------------------------
 
+# ------------------------------------------------------------------
+# Functional repair
+# ------------------------------------------------------------------
 # The port budgets count from the mean clock arrival at the registers,
 # which exists only once the tree is built. The committed SDC is read
 # again here, and the stock step's own repair is turned off so that
@@ -11,9 +14,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -22,3 +22,53 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+set setup_before [worst_slack -max]
+
+# ------------------------------------------------------------------
+# Shift mode hold repair
+# ------------------------------------------------------------------
+# Only shift mode times the scan inputs for hold, and their wires to the
+# first flip-flop of each chain are short. The shift constraints take
+# over for one hold repair. Routing took up to 23 ps of hold from the
+# scan input paths in a trial, more than from any other path, so their
+# repair has a margin of its own.
+source [file join [file dirname [info script]] modes.tcl]
+lassign [limit_misses] slews loads
+puts "Limits with the test inputs free: $slews slew and $loads capacitance misses"
+
+shift_mode
+scan_input_margin $::env(SCAN_INPUT_HOLD_MARGIN)
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "Shift mode after hold repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+functional_mode
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Functional setup after the shift repair
+# ------------------------------------------------------------------
+set setup_after [worst_slack -max]
+puts [format "Functional setup: worst slack %.1f ps before the shift hold repair, %.1f ps after" \
+          $setup_before $setup_after]
+if {$setup_after < 0} {
+    repair_timing_helper -setup
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ------------------------------------------------------------------
+# Tree figures
+# ------------------------------------------------------------------
+report_clock_latency -digits 1
+report_clock_skew -digits 1

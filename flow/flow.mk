@@ -125,7 +125,8 @@ cts: $(STAGES)/4_cts.odb
 route: $(STAGES)/5_route.odb
 final: $(STAGES)/6_final.def $(STAGES)/6_final.gds
 
-$(STAGES)/4_cts.odb: $(STAGES)/3_place.odb $(PROJECT_DIR)/flow/cts.tcl
+$(STAGES)/4_cts.odb: $(STAGES)/3_place.odb $(PROJECT_DIR)/flow/cts_setup.tcl $(PROJECT_DIR)/flow/cts.tcl \
+                     $(PROJECT_DIR)/flow/modes.tcl $(PROJECT_DIR)/constraints/fec_decoder_shift.sdc
 	$(STOCK_FLOW) do-4_1_cts do-4_cts
 
 $(STAGES)/5_route.odb: $(STAGES)/4_cts.odb
@@ -136,6 +137,54 @@ $(STAGES)/6_final.def: $(STAGES)/5_route.odb $(PROJECT_DIR)/flow/final.tcl
 
 $(STAGES)/6_final.gds: $(STAGES)/6_final.def
 	$(STOCK_FLOW) do-gds
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# Each corner's timing view is written in a session with only that
+# corner loaded, because with both loaded the fast view takes the slow
+# clock-to-output. The timing SDC drops set_driving_cell.
+VIEWS_DIR  ?= $(PROJECT_DIR)/build/views
+VIEW_SDC    = $(FLOW_WORK)/views/fec_decoder_func_undriven.sdc
+VIEW_MODES  = func shift
+VIEW_FILES  = $(foreach corner,SS FF,$(VIEWS_DIR)/fec_decoder_$(corner).lib $(VIEWS_DIR)/fec_decoder_$(corner).spef) \
+              $(VIEWS_DIR)/fec_decoder.lef $(VIEWS_DIR)/fec_decoder.gds $(VIEWS_DIR)/fec_decoder.v \
+              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/fec_decoder_$(mode).sdc)
+
+.PHONY: views
+views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(PROJECT_DIR)/flow/views.tcl
+	mkdir -p $(VIEWS_DIR) $(dir $(VIEW_SDC))
+	sed '/^ *set_driving_cell/d' $(SYNTH_SDC) > $(VIEW_SDC)
+	$(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_SS CORNERS=slow \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=SS VIEW_ABSTRACT=1
+	$(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_FF CORNERS=fast \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=FF VIEW_ABSTRACT=0
+	cp $(STAGES)/6_final.gds $(VIEWS_DIR)/fec_decoder.gds
+	cp $(STAGES)/6_final.v $(VIEWS_DIR)/fec_decoder.v
+	$(foreach mode,$(VIEW_MODES),cp $(PROJECT_DIR)/constraints/fec_decoder_$(mode).sdc $(VIEWS_DIR)/;)
+	ls -l $(VIEW_FILES)
+
+# ------------------------------------------------------------------
+# ECO round on the routed database
+# ------------------------------------------------------------------
+# eco.tcl repairs what is left against sign-off's parasitics, where a
+# sign-off run wrote them, and routes again. The layout is merged as the
+# stock flow merges 6_final.def, from a DEF in the same folder, because
+# the technology file finds its LEF files from there.
+ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/fec_decoder/parasitics
+ECO_GDS_CELLS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: eco
+eco: $(STAGES)/7_eco.gds
+
+$(STAGES)/7_eco.def: $(STAGES)/6_final.def $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/modes.tcl
+	$(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+
+$(STAGES)/7_eco.gds: $(STAGES)/7_eco.def $(STAGES)/6_final.gds
+	cd $(PROJECT_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fec_decoder \
+	    -rd in_def=$< -rd in_files="$(ECO_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(FLOW_WORK)/objects/asap7/fec_decoder/base/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_eco_merge.log 2>&1 || { tail -20 $(LOGS)/7_eco_merge.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Checks

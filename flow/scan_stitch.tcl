@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # scan_stitch.tcl
-# Scan chains stitched by location, scan enable tree
+# Scan chains by location, scan enable and test mode trees
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -8,10 +8,12 @@ set block [ord::get_db_block]
 set chain_count  $::env(SCAN_CHAINS)
 set domain_order {clk cfg_clk}
 set sync_first   {*sync*stage_first*}
-set leaf_size    32
-set leaf_cell    BUFx4_ASAP7_75t_R
 set trunk_cell   BUFx8_ASAP7_75t_R
 set output_cell  BUFx2_ASAP7_75t_R
+
+# Leaves of 32 flip-flops on BUFx4 missed the slew limit by 5 ps at SS
+set leaf_size    24
+set leaf_cell    BUFx6f_ASAP7_75t_R
 
 # ------------------------------------------------------------------
 # First placement
@@ -91,6 +93,14 @@ proc next_flop {flop} {
         set net $onward
     }
     return NULL
+}
+
+proc input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins $iterm }
+    }
+    return $pins
 }
 
 proc center_of {inst} {
@@ -288,6 +298,66 @@ foreach chain $chains {
 }
 close $listing
 close $report
+
+# ------------------------------------------------------------------
+# Test mode tree
+# ------------------------------------------------------------------
+# test_mode is held by case analysis in both modes, so repair never
+# buffers it either. It reaches the write gating of the macro wrappers
+# across the die through one inverter, which is sized up and drives a
+# trunk buffer and a leaf buffer for each group of neighbouring loads.
+set group_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set test_net   [[$block findBTerm test_mode] getNet]
+set loads      [input_pins $test_net]
+if {[llength $loads] == 1} {
+    set gate [[lindex $loads 0] getInst]
+    if {[regexp {^(INV|BUF)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} [[$gate getMaster] getName] -> kind vt]} {
+        $gate swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+        set_dont_touch [$gate getName]
+        set test_net [[$gate findITerm Y] getNet]
+        set loads [input_pins $test_net]
+    }
+}
+
+set groups {}
+foreach iterm $loads {
+    lassign [center_of [$iterm getInst]] x y
+    set joined 0
+    for {set number 0} {$number < [llength $groups]} {incr number} {
+        lassign [lindex $groups $number] group_x group_y members
+        if {abs($x - $group_x) <= $group_span && abs($y - $group_y) <= $group_span} {
+            lappend members $iterm
+            set count [llength $members]
+            lset groups $number [list [expr {($group_x * ($count - 1) + $x) / $count}] \
+                                      [expr {($group_y * ($count - 1) + $y) / $count}] $members]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend groups [list $x $y [list $iterm]]
+    }
+}
+
+set sum_x 0
+set sum_y 0
+foreach group $groups {
+    incr sum_x [lindex $group 0]
+    incr sum_y [lindex $group 1]
+}
+set test_trunk [new_buffer $trunk_cell "test_mode_trunk" $test_net \
+                    [expr {$sum_x / [llength $groups]}] [expr {$sum_y / [llength $groups]}] 1]
+set number 0
+foreach group $groups {
+    lassign $group x y members
+    set leaf_net [new_buffer $leaf_cell "test_mode_leaf_$number" $test_trunk $x $y 1]
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    incr number
+}
+puts "Test mode tree: [llength $loads] loads in [llength $groups] groups"
 
 # The new buffers join the supplies by the rules of the power grid
 global_connect
