@@ -12,28 +12,38 @@ estimates, sectors, syndromes and erasure lists.
 
 ![Routed layout of fec_decoder](doc/images/layout.png)
 
-**Status: not signed off.** The last whole sign-off run ended in SIGNOFF FAIL;
-the open items stand in `signoff/pending` and `runs/`.
+**Status: signed off.** The whole sign-off run of commit `e608472`'s layout
+(run 004 in `runs/`) ended in SIGNOFF PASS with 28 checks passed, and the
+project's own checks passed on the same layout. The RTL is frozen at commit
+`68834c8` with a die of 209.304 x 174.420 um (36,506.8 um2) and a core of
+204.984 x 170.100 um (34,867.8 um2).
 
 ## Targets and results
 
-The table compares the specification's targets with the measured results.
-Each figure names the run that produced it (see `runs/runs.rst`).
+The table compares the specification's targets with the measured results of
+run 004 (`runs/004_recorded_signoff.rst`), which sign-off measured unless the
+last column names another source.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C | setup slack +48.1 ps (func, SS) | 002 |
-| Hold at SS and FF, 5% OCV | slack >= 0 | +9.6 ps func, -33.9 ps shift | 002 |
-| Sector interval at the pass limit | <= 3,456 cycles | 3,456 cycles | 002 (bench `test=workload`) |
-| Planned cells | about 50,000 (limit 100,000) | 45,767 synthesized, 52,463 placed | 002 |
-| Outline | 1.2:1 | 209.30 x 174.42 um die | 002 |
-| Starting utilization | 46% | 45.96% | 001 |
-| SLVT share | <= 28% of cells | 3.2% after placement | 002 |
-| Static IR drop | <= 3% per rail | not measured by sign-off yet | 002 |
-| Routing | signals M1 to M7, power M8 and M9 | no wire on M8 or M9 signal layers, 0 router violations | 002 |
-| DRC, LVS | clean | clean | 002 |
-| Line and branch coverage | >= 90% | 99.5% and 99.4% | 002 |
-| Mutants | 26 of 30, 14 of 20 in control | not run yet | 002 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.0 GHz | +51.9 ps | sign-off, func SS |
+| Hold at SS and FF, both modes | slack >= 0 | +9.7 ps (FF) | sign-off |
+| Register-port clock | 250 MHz | met, in the same run | sign-off |
+| Sector interval at the pass limit | <= 3,456 cycles | 3,456 cycles | bench `test=workload` |
+| Cells | about 50,000, at most 100,000 | 45,767 synthesized, 52,386 placed | sign-off |
+| Outline | 1.2:1 | 209.304 x 174.420 um | sign-off |
+| Starting utilization | 46% | 45.96% | `scripts/check_floorplan.py` |
+| SLVT share | <= 28% of cells | 3.00% | `scripts/slvt_share.py` |
+| Static IR drop, SRAM power as specified | <= 3% per rail | 1.17% | sign-off (estimate, typical-only SRAM views) |
+| Signal and power layers | signals M1 to M7, power M8 and M9 | as specified | sign-off routing check |
+| DRC, LVS, routing | clean | clean | sign-off |
+| Clock skew at port registers | within 30 ps of the mean | 9.5 ps | sign-off |
+| Line and branch coverage | >= 90% | 100% and 99.7% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off |
+| Scan | 16 chains, one domain each | 16 chains, 6,295 flip-flops flushed | `scripts/scan_shift.py` |
+| No unknown control output after reset | none | none, RTL and final netlist | four-state reset simulation |
+
+SRAM timing and power rest on typical-only macro views and are estimates.
 
 ## Building and testing
 
