@@ -30,7 +30,7 @@ or check that covers it. A bench run is named by its ``test`` argument.
 |       | clean and stops in pass 0, and the one after |          | released bank (specification 6.2).     | against the model              |
 |       | it overwrites the unread bank and its flags. |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
-| DR-2  | A hold after pass 0 gives columns 0 and 1 of | High     | The decoder never stalls inside a      | Bench run test=backpressure, |
+| DR-2  | A hold after pass 0 gives columns 0 and 1 of | High     | The decoder never stalls inside a      | Bench run test=backpressure,   |
 |       | pass 1 syndromes that a back-to-back run     |          | codeword and waits only at codeword    | the same traffic under two     |
 |       | does not see. The decoded data then depend   |          | boundaries (specification 4.5).        | tready patterns gives equal    |
 |       | on the sink's tready pattern.                |          |                                        | sectors, equal to the model's  |
@@ -43,7 +43,7 @@ or check that covers it. A bench run is named by its ``test`` argument.
 |       | 0 still has columns in flight, whose deltas  |          |                                        |                                |
 |       | land after the test and list erasures.       |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
-| DR-4  | Flags are captured only when the next        | Medium   | Flags are captured at every codeword   | Bench run test=fail_then_clean,  |
+| DR-4  | Flags are captured only when the next        | Medium   | Flags are captured at every codeword   | Bench run test=fail_then_clean,|
 |       | codeword starts. One noisy sector followed   |          | end, kept with the bank, and copied by | one noisy sector and then idle |
 |       | by idle input waits for later traffic, or    |          | the RS accumulator (specification 4.4  | input, drained with the        |
 |       | uses stale flags.                            |          | and 6.2).                              | model's erasures               |
@@ -61,7 +61,7 @@ or check that covers it. A bench run is named by its ``test`` argument.
 |       | state, which can start at any value and      |          | ungated clocks (specification 8.6).    |                                |
 |       | drain uncorrected data.                      |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
-| DR-7  | A toggle handshake carries the settings.     | High     | Four-phase level handshakes, started   | Bench run test=cfg_reset, |
+| DR-7  | A toggle handshake carries the settings.     | High     | Four-phase level handshakes, started   | Bench run test=cfg_reset,      |
 |       | After an even number of writes a             |          | by the core after its reset and        | each domain reset alone after  |
 |       | register-port reset leaves request and       |          | repeated, which recover from a reset   | odd and even numbers of        |
 |       | acknowledge equal, and the core keeps a pass |          | of either side alone (specification    | writes, pass limit checked     |
@@ -69,7 +69,7 @@ or check that covers it. A bench run is named by its ``test`` argument.
 |       | A core reset fails the same way.             |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
 | DR-8  | A core reset pulse of 4 cycles clears about  | Medium   | The pass-through has no reset and is   | Bench run                      |
-|       | five beats of the pass-through, which has no |          | unchanged by a core reset              | test=core_reset, rst_n  |
+|       | five beats of the pass-through, which has no |          | unchanged by a core reset              | test=core_reset, rst_n         |
 |       | ready to refuse them.                        |          | (specification 8.3).                   | asserted during write-path     |
 |       |                                              |          |                                        | traffic, two-cycle latency     |
 |       |                                              |          |                                        | checked on every beat          |

@@ -76,8 +76,8 @@ once high, stays high until the beat is taken (``m_axis_tready`` high), and
 data, ``tlast``, ``tid`` and ``tuser`` do not change meanwhile. ``tid`` and
 ``tuser`` are equal on every beat of a sector. Outside core reset,
 ``tdata``, ``tlast``, ``tid`` and ``tuser`` change only in a cycle in which
-``m_axis_tvalid`` is high. ``tlast``, ``tid`` and ``tuser`` read as zero after a core reset until
-the first beat. Backpressure on
+``m_axis_tvalid`` is high. ``tlast``, ``tid`` and ``tuser`` read as zero
+after a core reset until the first beat. Backpressure on
 ``m_axis_tready`` holds the sector buffers, then the sector writer, then the
 decoder at its next codeword boundary, then the packer and ``rx_ready``. It
 changes no data (a decoding never waits inside a codeword).

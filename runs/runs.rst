@@ -3,9 +3,9 @@
 .. Table of the layout and sign-off runs of fec_decoder
 .. ------------------------------------------------------------------
 
-================
+==================
 Runs of the Block
-================
+==================
 
 The table below lists every run that decided something. Slacks are the
 worst of all modes and corners that the run timed, in ps. Area is the
