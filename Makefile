@@ -9,7 +9,7 @@ CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test model cases bench function early slvt own-checks signoff views picture clean
+.PHONY: all test model cases bench function early slvt own-checks signoff shifter-report views picture clean
 
 all: final
 
@@ -63,9 +63,33 @@ own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
 	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
 
-signoff: final $(FINAL_NETLIST)
+signoff: final views $(FINAL_NETLIST)
 	signoff run $(CONFIG)
 	$(MAKE) own-checks
+	$(MAKE) shifter-report
+
+# ------------------------------------------------------------------
+# Shifter paths of the routed block
+# ------------------------------------------------------------------
+# The slow-corner files are the stock flow's own lists, printed by it
+# from a work folder of this report
+SHIFTER_DIR   = $(BUILD)/shifter
+SHIFTER_TSV   = $(BUILD)/reports/shifter_paths.tsv
+SHIFTER_SPEF  = $(VIEWS)/fec_decoder_SS.spef
+SHIFTER_FLOW  = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SHIFTER_DIR))/work
+SHIFTER_PRINT = $(shell $(SHIFTER_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+
+shifter-report: $(FINAL_DEF) $(SHIFTER_SPEF)
+	mkdir -p $(SHIFTER_DIR) $(dir $(SHIFTER_TSV))
+	cd $(SHIFTER_DIR) && TMPDIR=/tmp \
+	    SHIFTER_LEFS="$(call SHIFTER_PRINT,TECH_LEF) $(call SHIFTER_PRINT,SC_LEF) $(call SHIFTER_PRINT,ADDITIONAL_LEFS)" \
+	    SHIFTER_LIBS="$(call SHIFTER_PRINT,SLOW_LIB_FILES)" \
+	    SHIFTER_DEF=$(abspath $(FINAL_DEF)) SHIFTER_SPEF=$(abspath $(SHIFTER_SPEF)) \
+	    SHIFTER_SDC=$(abspath $(SYNTH_SDC)) SHIFTER_TSV=$(abspath $(SHIFTER_TSV)) \
+	    openroad -no_splash -threads $(THREADS) -exit $(abspath scripts/shifter_report.tcl) \
+	    > shifter_report.log 2>&1 || { grep -v '^\[WARNING' shifter_report.log | tail -5; exit 1; }
+	sed -n '/^row /,$$p' $(SHIFTER_DIR)/shifter_report.log
 
 # ------------------------------------------------------------------
 # Layout picture

@@ -19,4 +19,5 @@ Run  Commit       Stage reached       WNS     TNS   Hold    Overflow  DRC   Area
 002  ca5fd46      GDS, sign-off       +48.1   0     -33.9   0         0     7,083  SIGNOFF FAIL, 17 checks passed
 003  e608472      GDS, sign-off       +51.9   0     +9.7    0         0     7,102  SIGNOFF FAIL on record only
 004  e608472      GDS, sign-off       +51.9   0     +9.7    0         0     7,102  SIGNOFF PASS, figures recorded
+005  e608472      Shifter report      +101.8  0     .       .         .     7,102  Cycle C binds, 101.8 ps left
 ===  ===========  ==================  ======  ====  ======  ========  ====  =====  =================================
