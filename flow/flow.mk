@@ -92,7 +92,8 @@ $(STAGES)/2_floorplan.odb: $(STAGES)/2_3_floorplan_tapcell.odb $(PROJECT_DIR)/fl
 place: $(PLACED_DEF) $(REPORTS)/3_checks.log
 detail_place: $(STAGES)/3_place.odb
 
-$(STAGES)/3_1_place_gp_skip_io.odb: $(STAGES)/2_floorplan.odb $(PROJECT_DIR)/flow/scan_stitch.tcl
+$(STAGES)/3_1_place_gp_skip_io.odb: $(STAGES)/2_floorplan.odb $(PROJECT_DIR)/flow/passthrough_band.tcl \
+                                    $(PROJECT_DIR)/flow/scan_stitch.tcl
 	$(STOCK_FLOW) do-3_1_place_gp_skip_io
 
 $(STAGES)/3_3_place_gp.odb: $(STAGES)/3_1_place_gp_skip_io.odb

@@ -34,6 +34,16 @@ PIN_SIDES = [
     ("test_mode",  "south"),
 ]
 
+# Pass-through stages and the edge of their pins. The regions of
+# passthrough_band.tcl are 40 rows (10.8 um) deep from the core edge,
+# which lies 2.16 um inside the die, so every cell of a stage ends
+# within 12.96 um of its die edge.
+BAND_DEPTH = 12.96
+BAND_STAGES = [
+    ("stage 1", "north", "wp_in_*",  ["u_write_passthrough.north_*", "u_write_passthrough.u_north_gate.*"]),
+    ("stage 2", "south", "wp_out_*", ["u_write_passthrough.wp_out_*", "u_write_passthrough.u_south_gate.*"]),
+]
+
 # Pins face the logic that uses them. MY (DEF FN) turns the west pin
 # edge of the views east.
 MACRO_ORIENTS = [
@@ -331,11 +341,46 @@ def check(design, cells, lef, settings):
     for net in design.get("signal_on_power", [])[:5]:
         failures.append(f"signal net {net} is routed on {POWER_LAYERS}")
 
+    band_failures, depths = check_band(design, lef)
+    failures.extend(band_failures)
     scan_failures, lengths = check_scan(design, lef)
     failures.extend(scan_failures)
     return failures, {"cell_area": cell_area, "macro_area": macro_area, "core_area": core_area,
                       "utilization": utilization, "die": (die_width, die_height), "aspect": aspect,
-                      "chains": lengths}
+                      "chains": lengths, "band": depths}
+
+
+def check_band(design, lef):
+    failures = []
+    depths = {}
+    units = design["units"]
+    die_left, die_bottom, die_right, die_top = design["die"]
+    for stage, edge, pin_pattern, patterns in BAND_STAGES:
+        pins = [name for name in design["pins"] if fnmatch.fnmatchcase(name, pin_pattern)]
+        cells = {name: component for name, component in design["components"].items()
+                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+        flops = [name for name, component in cells.items() if component["master"].startswith("SDF")]
+        gates = [name for name, component in cells.items() if component["master"].startswith("ICG")]
+        if not pins or len(flops) != len(pins) or len(gates) != 1 or len(cells) != len(flops) + 1:
+            failures.append(f"pass-through {stage} has {len(flops)} registers, {len(gates)} gates and "
+                            f"{len(cells) - len(flops) - len(gates)} other cells for {len(pins)} pins")
+            continue
+        deepest = 0.0
+        for name, component in sorted(cells.items()):
+            if component["at"] is None:
+                failures.append(f"pass-through {stage} cell {name} is not placed")
+                continue
+            height = lef.get(component["master"], {}).get("size", (0, 0))[1] * units
+            if edge == "north":
+                depth = (die_top - component["at"][1]) / units
+            else:
+                depth = (component["at"][1] + height - die_bottom) / units
+            deepest = max(deepest, depth)
+        depths[stage] = (edge, deepest)
+        if deepest > BAND_DEPTH + 0.001:
+            failures.append(f"pass-through {stage} reaches {deepest:.2f} um from the {edge} edge, "
+                            f"over {BAND_DEPTH:.2f} um")
+    return failures, depths
 
 
 def check_scan(design, lef):
@@ -459,6 +504,8 @@ def main():
     if figures["chains"]:
         print(f"scan {len(figures['chains'])} chains of {min(figures['chains'])} to {max(figures['chains'])} "
               f"flip-flops, {sum(figures['chains'])} in all")
+    for stage, (edge, depth) in sorted(figures["band"].items()):
+        print(f"pass-through {stage} within {depth:.2f} um of the {edge} edge")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"{'FAIL' if failures else 'PASS'} floorplan and scan: {len(failures)} faults")
