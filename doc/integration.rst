@@ -38,14 +38,15 @@ them to ``build/views/``. They are listed below.
 +--------------+--------------------------+----------------------------------------------------------+
 | Abstract     | fec_decoder.lef          | Outline, signal pins, supply pins on M9, obstructions    |
 +--------------+--------------------------+----------------------------------------------------------+
-| Timing, slow | fec_decoder_ss.lib       | SS corner, 0.63 V, 100 C                                 |
+| Timing, slow | fec_decoder_SS.lib       | SS corner, 0.63 V, 100 C                                 |
 +--------------+--------------------------+----------------------------------------------------------+
-| Timing, fast | fec_decoder_ff.lib       | FF corner, 0.77 V, 0 C                                   |
+| Timing, fast | fec_decoder_FF.lib       | FF corner, 0.77 V, 0 C                                   |
 +--------------+--------------------------+----------------------------------------------------------+
 | Netlist      | fec_decoder.v            | Routed netlist with scan chains and the macros as        |
 |              |                          | instances                                                |
 +--------------+--------------------------+----------------------------------------------------------+
-| Parasitics   | fec_decoder.spef         | Extracted from the routed layout                         |
+| Parasitics   | fec_decoder_SS.spef,     | Extracted from the routed layout, one file a corner      |
+|              | fec_decoder_FF.spef      |                                                          |
 +--------------+--------------------------+----------------------------------------------------------+
 | Constraints  | fec_decoder_func.sdc,    | The block's constraints in functional and scan shift     |
 |              | fec_decoder_shift.sdc    | mode                                                     |
