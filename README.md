@@ -12,8 +12,8 @@ estimates, sectors, syndromes and erasure lists.
 
 ![Routed layout of fec_decoder](doc/images/layout.png)
 
-**Status: signed off.** The whole sign-off run of commit `e608472`'s layout
-(run 004 in `runs/`) ended in SIGNOFF PASS with 28 checks passed, and the
+**Status: signed off.** The whole sign-off run of commit `75bbd32`'s layout
+(run 007 in `runs/`) ended in SIGNOFF PASS with 28 checks passed, and the
 project's own checks passed on the same layout. The RTL is frozen at commit
 `68834c8` with a die of 209.304 x 174.420 um (36,506.8 um2) and a core of
 204.984 x 170.100 um (34,867.8 um2).
@@ -21,23 +21,23 @@ project's own checks passed on the same layout. The RTL is frozen at commit
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-run 004 (`runs/004_recorded_signoff.rst`), which sign-off measured unless the
+run 007 (`runs/007_passthrough_band.rst`), which sign-off measured unless the
 last column names another source.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.0 GHz | +51.9 ps | sign-off, func SS |
-| Hold at SS and FF, both modes | slack >= 0 | +9.7 ps (FF) | sign-off |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.0 GHz | +115.9 ps | sign-off, func SS |
+| Hold at SS and FF, both modes | slack >= 0 | +5.4 ps (shift, FF) | sign-off |
 | Register-port clock | 250 MHz | met, in the same run | sign-off |
 | Sector interval at the pass limit | <= 3,456 cycles | 3,456 cycles | bench `test=workload` |
-| Cells | about 50,000, at most 100,000 | 45,767 synthesized, 52,386 placed | sign-off |
+| Cells | about 50,000, at most 100,000 | 45,767 synthesized, 53,586 placed | sign-off |
 | Outline | 1.2:1 | 209.304 x 174.420 um | sign-off |
 | Starting utilization | 46% | 45.96% | `scripts/check_floorplan.py` |
-| SLVT share | <= 28% of cells | 3.00% | `scripts/slvt_share.py` |
+| SLVT share | <= 28% of cells | 3.32% | `scripts/slvt_share.py` |
 | Static IR drop, SRAM power as specified | <= 3% per rail | 1.17% | sign-off (estimate, typical-only SRAM views) |
 | Signal and power layers | signals M1 to M7, power M8 and M9 | as specified | sign-off routing check |
 | DRC, LVS, routing | clean | clean | sign-off |
-| Clock skew at port registers | within 30 ps of the mean | 9.5 ps | sign-off |
+| Clock skew at port registers | within 30 ps of the mean | 9.9 ps | sign-off |
 | Line and branch coverage | >= 90% | 100% and 99.7% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off |
 | Scan | 16 chains, one domain each | 16 chains, 6,295 flip-flops flushed | `scripts/scan_shift.py` |
