@@ -13,8 +13,10 @@ estimates, sectors, syndromes and erasure lists.
 ![Routed layout of fec_decoder](doc/images/layout.png)
 
 **Status: signed off.** The whole sign-off run of commit `75bbd32`'s layout
-(run 007 in `runs/`) ended in SIGNOFF PASS with 28 checks passed, and the
-project's own checks passed on the same layout. The RTL is frozen at commit
+(run 007 in `runs/`) ended in SIGNOFF PASS with 28 checks passed, and
+`make signoff` from a clean checkout of commit `62ccfe5` (run 008) rebuilt it
+to GDS and ended in SIGNOFF PASS with 29 checks, the project's own checks
+and the shifter report passing. The RTL is frozen at commit
 `68834c8` with a die of 209.304 x 174.420 um (36,506.8 um2) and a core of
 204.984 x 170.100 um (34,867.8 um2).
 
