@@ -105,3 +105,12 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_sector_cycles"
 max    = 3456
+
+# ------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ------------------------------------------------------------------
+# 1.2 times as wide as tall at 46% starting utilization of the first
+# synthesis of the frozen RTL: 209.304 x 174.420 um
+[[goal]]
+figure = "die_area_um2"
+max    = 36507.0
