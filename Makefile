@@ -6,7 +6,9 @@
 DESIGN  := fec_decoder
 BUILD   := build
 CONFIG  := signoff/$(DESIGN).toml
-THREADS ?= 8
+# The layout repeats exactly only at one thread count, and the recorded
+# layout was built at twelve
+THREADS = 12
 PYTHON  ?= python3
 
 .PHONY: all test model cases bench function early slvt own-checks signoff shifter-report views picture clean

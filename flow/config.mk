@@ -45,8 +45,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
-# floorplan.tcl sizes the die from the first two. The margin is eight
-# rows and forty sites, so the core starts on the placement grid.
+# The outline was sized at RTL freeze from the first synthesis of the
+# frozen RTL, 1.2 times as wide as tall at 46% starting utilization. It
+# stays fixed, and floorplan.tcl reports the utilization that a netlist
+# gives in it. The margin is eight rows and forty sites, so the core
+# starts on the placement grid.
+export DIE_AREA                = 0 0 209.304 174.420
+export CORE_AREA               = 2.16 2.16 207.144 172.260
 export CORE_TARGET_UTILIZATION = 46
 export DIE_ASPECT_RATIO        = 1.2
 export CORE_MARGIN             = 2.16

@@ -6,7 +6,7 @@
 PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_WORK     ?= $(PROJECT_DIR)/build/flow
 RTL_FILE_LIST ?= $(PROJECT_DIR)/rtl/files.f
-NUM_CORES     ?= $(or $(THREADS),8)
+NUM_CORES     ?= $(or $(THREADS),12)
 FLOW_HOME     ?= /opt/orfs/flow
 
 include $(PROJECT_DIR)/tools/tools.mk

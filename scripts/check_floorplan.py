@@ -13,6 +13,7 @@ import sys
 
 TARGET_UTILIZATION = 0.46
 TARGET_ASPECT      = 1.2
+FROZEN_DIE         = (209.304, 174.420)
 SCAN_CHAINS        = 16
 CHAIN_DOMAINS      = ["clk"] * 15 + ["cfg_clk"]
 SYNC_FIRST_STAGE   = "*sync*stage_first*"
@@ -240,6 +241,13 @@ def check(design, cells, lef, settings):
     aspect = die_width / die_height
     if abs(aspect - TARGET_ASPECT) > 0.002 * TARGET_ASPECT:
         failures.append(f"outline {die_width:.2f} x {die_height:.2f} um is {aspect:.4f} times as wide as tall")
+    if any(abs(size - frozen) > 0.001 for size, frozen in zip((die_width, die_height), FROZEN_DIE)):
+        failures.append(f"outline {die_width:.3f} x {die_height:.3f} um is not the frozen "
+                        f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    die_setting = [float(word) for word in settings.get("DIE_AREA", "").split()]
+    if len(die_setting) != 4 or any(abs(size - frozen) > 0.001 for size, frozen in
+                                    zip((die_setting[2] - die_setting[0], die_setting[3] - die_setting[1]), FROZEN_DIE)):
+        failures.append(f"DIE_AREA is '{settings.get('DIE_AREA')}', not the frozen outline")
     if abs(float(settings.get("DIE_ASPECT_RATIO", 0)) - TARGET_ASPECT) > 1e-6:
         failures.append(f"DIE_ASPECT_RATIO is {settings.get('DIE_ASPECT_RATIO')}")
     if abs(float(settings.get("CORE_TARGET_UTILIZATION", 0)) - 100 * TARGET_UTILIZATION) > 1e-6:
