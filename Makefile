@@ -96,12 +96,14 @@ shifter-report: $(FINAL_DEF) $(SHIFTER_SPEF)
 # ------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------
-# The supply nets are left out of the picture's DEF, so that the M8 and
-# M9 mesh does not hide the cells
+# doc/images/layout.png is generated here from the routed DEF and is
+# never edited by hand
+PICTURE_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
 picture: $(FINAL_DEF)
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FINAL_DEF) > $(BUILD)/picture.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/picture.def LAYOUT_PNG=$(abspath doc/images/layout.png) \
-	    openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) --out doc/images/layout.png \
+	    --lef $(foreach vt,R L SL,$(PICTURE_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64,$(PICTURE_LEF)/$(macro).lef)
 
 clean:
 	rm -rf $(BUILD)/*
