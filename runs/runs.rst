@@ -23,4 +23,5 @@ Run  Commit       Stage reached       WNS     TNS   Hold    Overflow  DRC   Area
 006  da7769f      Clean make signoff  +51.9   0     +9.7    0         0     7,102  SIGNOFF PASS, 29 checks, record met
 007  75bbd32      GDS, sign-off       +115.9  0     +5.4    0         0     7,220  Band fenced, SIGNOFF PASS, recorded
 008  62ccfe5      Clean make signoff  +115.9  0     +5.4    0         0     7,220  SIGNOFF PASS, 29 checks, record met
+010  645654e      GDS, sign-off       +115.9  0     +5.4    0         0     7,220  Outline fixed, same layout, PASS
 ===  ===========  ==================  ======  ====  ======  ========  ====  =====  =================================
