@@ -102,8 +102,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
-# Extra hold margin of the scan input paths in shift mode, in ps
-export SCAN_INPUT_HOLD_MARGIN = 25
+# Extra hold margin of the scan input paths in shift mode, in ps. It
+# covers the 35 ps that routing took from the longest of them.
+export SCAN_INPUT_HOLD_MARGIN = 45
 
 # ------------------------------------------------------------------
 # Final report

@@ -27,11 +27,12 @@ set setup_before [worst_slack -max]
 # ------------------------------------------------------------------
 # Shift mode hold repair
 # ------------------------------------------------------------------
-# Only shift mode times the scan inputs for hold, and their wires to the
-# first flip-flop of each chain are short. The shift constraints take
-# over for one hold repair. Routing took up to 23 ps of hold from the
-# scan input paths in a trial, more than from any other path, so their
-# repair has a margin of its own.
+# Only shift mode times the scan inputs for hold, and the shift
+# constraints take over for one hold repair. The test pins sit together
+# at the south edge, 40 to 190 um from the first flip-flop of their
+# chains, and the placement estimate puts up to 35 ps more delay on these
+# sparse wires than extraction finds after routing. Their repair
+# therefore has a margin of its own.
 source [file join [file dirname [info script]] modes.tcl]
 lassign [limit_misses] slews loads
 puts "Limits with the test inputs free: $slews slew and $loads capacitance misses"

@@ -191,7 +191,8 @@ dict set shares $main [expr {[dict get $shares $main] + $chain_count - $given}]
 
 # A domain's cells are cut into strips of equal count from west to east.
 # Each chain climbs the west half of its strip and comes back down the
-# east half, so both its ends lie at the south edge near the test pins.
+# east half, so both its ends lie at the strip's south end. Where the
+# sector buffers fill a strip's south end, that is the middle of the die.
 set chains {}
 foreach domain $domain_order {
     if {![dict exists $units $domain]} continue
