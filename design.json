@@ -70,12 +70,12 @@
       "+test=framing",
       "+test=single_errors",
       "+test=overflow",
-      "+test=uncorrectable",
       "+test=fail_then_clean",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=stream"
+      "+test=stream",
+      "+test=last_pass"
     ],
     "timescale": "1ns/1ps"
   },

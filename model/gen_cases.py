@@ -12,7 +12,7 @@ import sys
 import reed_solomon
 from code_table import COLUMNS, INFO_COLUMNS, INFO_SYMBOLS, REPOSITORY, ROWS, SIZE, SYMBOLS, load
 from fec_model import COUNTER_NAMES, FecModel
-from ldpc_decoder import LdpcDecoder
+from ldpc_decoder import LdpcDecoder, vote
 from read_channel import BEATS_PER_SECTOR, Beat, codeword_beats
 from sector import (CODEWORDS, DATA_BYTES, RS_CODEWORDS, byte_index, rs_location, suspect_bytes,
                     symbols_to_bytes)
@@ -77,6 +77,123 @@ def add_stuck_set(generator, plan):
     # High-reliability errors on a 6-cycle, whose votes never agree
     for symbol in generator.choice(triangles()):
         plan.add(symbol, generator.randrange(1, 64), 3)
+
+
+# ------------------------------------------------------------------
+# Error chain cleared one link a pass
+# ------------------------------------------------------------------
+# Each link of the chain shares one check with the next and no other
+# check with any link. A link is corrected in the pass after a neighbour,
+# once two of its checks hold its error alone, so the two ends go first
+# and 30 links are clear in pass 15. The chain stays in three adjacent
+# columns, so a correction never reaches a neighbour in the same pass
+# (its delta is seen three slots on).
+
+CHAIN_LINKS   = 30
+CHAIN_COLUMNS = (8, 9, 10)
+
+
+def chain_path(generator, decoder):
+    table = decoder.table
+    for _ in attempts("chain"):
+        column = generator.choice(CHAIN_COLUMNS)
+        path = [SIZE * column + generator.randrange(SIZE)]
+        members = {check: [path[0]] for check in decoder.check_index[path[0]]}
+        previous_row = None
+        while len(path) < CHAIN_LINKS:
+            column = path[-1] // SIZE
+            options = []
+            for row in range(ROWS):
+                link = decoder.check_index[path[-1]][row]
+                for other in CHAIN_COLUMNS:
+                    symbol = SIZE * other + table.position_of(row, other, link % SIZE)
+                    shared = [check for check in decoder.check_index[symbol] if check in members]
+                    if row != previous_row and other != column and shared == [link] \
+                            and len(members[link]) == 1 and symbol not in path:
+                        options.append((row, symbol))
+            if not options:
+                break
+            previous_row, symbol = generator.choice(options)
+            path.append(symbol)
+            for check in decoder.check_index[symbol]:
+                members.setdefault(check, []).append(symbol)
+        if len(path) == CHAIN_LINKS:
+            return path
+
+
+def chain_votes(path, decoder):
+    # Every vote that meets an uncorrected link, under the planned
+    # corrections, keyed by the last link whose value it depends on
+    corrected = [min(index + 1, CHAIN_LINKS - index) for index in range(CHAIN_LINKS)]
+    index = {symbol: n for n, symbol in enumerate(path)}
+    members = {}
+    for n, symbol in enumerate(path):
+        for check in decoder.check_index[symbol]:
+            members.setdefault(check, []).append(n)
+    votes = {}
+    for pass_number in range(1, max(corrected) + 1):
+        for symbol in range(SYMBOLS):
+            column = symbol // SIZE
+            if pass_number == 1 and column < 2:
+                continue
+            rows = [tuple(n for n in members.get(check, ()) if corrected[n] > pass_number
+                          or (corrected[n] == pass_number and path[n] // SIZE > column - 3))
+                    for check in decoder.check_index[symbol]]
+            own = index.get(symbol)
+            if own is not None and corrected[own] >= pass_number:
+                last = max(n for links in rows for n in links)
+                votes.setdefault(last, []).append((symbol, rows, corrected[own] == pass_number))
+            elif all(rows):
+                # A correct symbol at reliability 3 flips only on two equal candidates
+                for first, second in itertools.combinations(range(ROWS), 2):
+                    last = max(rows[first] + rows[second])
+                    votes.setdefault(last, []).append((symbol, rows, (first, second)))
+    return votes
+
+
+def chain_offset(values, path, decoder, symbol, row, links):
+    syndrome = 0
+    for n in links:
+        syndrome ^= decoder.forward[path[n] // SIZE][row][values[path[n]]]
+    return decoder.backward[symbol // SIZE][row][syndrome]
+
+
+def chain_vote_holds(values, path, decoder, symbol, rows, outcome):
+    offsets = [chain_offset(values, path, decoder, symbol, row, links) for row, links in enumerate(rows)]
+    if isinstance(outcome, tuple):
+        first, second = outcome
+        return offsets[first] != offsets[second]
+    estimate = values[symbol]
+    candidates = [estimate ^ offset for offset in offsets]
+    wanted = 0 if outcome else estimate
+    return vote(estimate, estimate, 3, candidates) == wanted
+
+
+def chain_values(generator, path, decoder):
+    # Values chosen link by link so that every vote goes as planned
+    votes = chain_votes(path, decoder)
+    values = [0] * SYMBOLS
+    for n, symbol in enumerate(path):
+        choices = list(range(1, 64))
+        generator.shuffle(choices)
+        for value in choices:
+            values[symbol] = value
+            if all(chain_vote_holds(values, path, decoder, *item) for item in votes.get(n, [])):
+                break
+        else:
+            return None
+    return values
+
+
+def add_chain(generator, plan, decoder):
+    plan.reliability = [3] * SYMBOLS
+    for _ in attempts("chain values"):
+        path = chain_path(generator, decoder)
+        values = chain_values(generator, path, decoder)
+        if values is not None:
+            for symbol in path:
+                plan.add(symbol, values[symbol], 3)
+            return
 
 
 # ------------------------------------------------------------------
@@ -471,6 +588,22 @@ def case_pass_limit_4(directory):
     return summary
 
 
+def case_last_pass(directory):
+    generator = random.Random(1111)
+    decoder = LdpcDecoder()
+    plans = []
+    for pickup in (3, 0, 2):
+        plan = SectorPlan(generator, pickup)
+        for codeword in plan.codewords:
+            add_chain(generator, codeword, decoder)
+        plans.append(plan)
+    summary, results = write_case(directory, "last_pass", [beat for plan in plans for beat in plan.beats()])
+    require(all(decoded.at_limit and not decoded.failed for result in results for decoded in result.codewords),
+            "last_pass: a codeword not decoded in its last pass")
+    require(delivered(results, plans), "last_pass: a sector did not decode")
+    return summary
+
+
 def dense_sector(generator, pickup, low, high, error_reliabilities):
     # Random reliabilities, dense random errors
     plan = SectorPlan(generator, pickup)
@@ -509,6 +642,7 @@ CASES = {
     "pass_limit_4":    case_pass_limit_4,
     "tail_failed":     case_tail_failed,
     "dense":           case_dense,
+    "last_pass":       case_last_pass,
 }
 
 

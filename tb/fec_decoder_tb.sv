@@ -17,6 +17,8 @@ module fec_decoder_tb;
   localparam int          SECTOR_BEATS     = 3456;
   localparam int          SECTOR_OUT_BEATS = 512;
   localparam int          SECTOR_CYCLES    = 3456;
+  localparam int          CODEWORD_BEATS   = 432;
+  localparam int          COLUMN_BEATS     = 16;
   localparam int          RUN_CYCLES_MAX   = 200000;
   localparam int          ERRORS_MAX       = 20;
   localparam real         CFG_PERIOD_NS    = 4.006;
@@ -54,6 +56,7 @@ module fec_decoder_tb;
   localparam int          READY_SPARSE     = 1;
   localparam int          READY_LONG_LOW   = 2;
   localparam int          READY_HOLD_LAST  = 3;
+  localparam int          READY_LOW        = 4;
 
   // ----------------------------------------------------------------
   // Ports
@@ -259,6 +262,8 @@ module fec_decoder_tb;
   int            rx_first_after_reset;
   int            rx_gap_cycles;
   bit            rx_ready_late;
+  bit            rx_stalled;
+  int            rx_stall_ends[$];
 
   // Sector stream sink
   bit   [68:0]   axis_expect[$];
@@ -421,6 +426,9 @@ module fec_decoder_tb;
     end
     if (rx_valid && rx_ready === 1'b1) begin
       rx_transfer = 1'b1;
+      if (rx_stalled) begin
+        rx_stall_ends.push_back(rx_accepted);
+      end
       // The holding register may take one beat while padding starts
       if (rx_expect_stall > 0) begin
         rx_expect_stall--;
@@ -432,6 +440,7 @@ module fec_decoder_tb;
         rx_first_after_reset = cycle - core_leave_cycle;
       end
     end
+    rx_stalled = rx_valid && rx_ready !== 1'b1;
 
     // Sector stream: hold rule, reset rule
     beat = {m_axis_tlast, m_axis_tuser, m_axis_tid, m_axis_tdata};
@@ -530,6 +539,9 @@ module fec_decoder_tb;
         ready_left--;
         draw = next_sink();
         return ready_level && draw[3:0] != 4'd0;
+      end
+      READY_LOW: begin
+        return 1'b0;
       end
       READY_HOLD_LAST: begin
         if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && !tlast_release) begin
@@ -1124,15 +1136,12 @@ module fec_decoder_tb;
     run_case("single_errors", 1'b1);
   endtask
 
+  // RS outcomes: overflow policies, then an uncorrectable codeword
   task automatic test_overflow();
     ready_mode = READY_SPARSE;
     run_case("overflow_policy0", 1'b0);
     run_case("overflow_policy1", 1'b0);
-  endtask
-
-  task automatic test_uncorrectable();
-    ready_mode = READY_SPARSE;
-    rx_gaps    = 1'b1;
+    rx_gaps = 1'b1;
     run_case("uncorrectable", 1'b1);
   endtask
 
@@ -1425,6 +1434,56 @@ module fec_decoder_tb;
     check_counters("stream");
   endtask
 
+  // Codewords decoded in their last pass, each with the next one behind it
+  task automatic test_last_pass();
+    int first;
+    int low_run;
+    int waited;
+    int beat;
+    int behind;
+    read_case("last_pass");
+    if (case_counts[CODEWORDS_FAIL] != 0 || case_counts[PASSES] != case_counts[CODEWORDS] * case_meta[2]) begin
+      fail_now("last_pass: the case holds a codeword that is not decoded in its last pass");
+    end
+    apply_settings(case_control);
+    ready_mode = READY_LOW;
+    first      = rx_accepted;
+    queue_case(1'b1);
+
+    // The sink holds two sectors, so that the decoder waits for a bank
+    // and both channel buffers fill
+    low_run = 0;
+    waited  = 0;
+    while (low_run < 64) begin
+      core_point();
+      low_run = rx_stalled ? low_run + 1 : 0;
+      waited++;
+      if (waited > 4 * SECTOR_BEATS) begin
+        fail_now("last_pass: the read channel never stalled under the held sink");
+      end
+    end
+    rx_stall_ends.delete();
+    ready_mode = READY_HIGH;
+    wait_drained(drain_limit(), 1'b0, "last_pass");
+    check_counters("last_pass");
+
+    // A stall that ends with beat 17 of codeword n + 2 on offer, the
+    // packer holding its first column word, ends when codeword n releases
+    // its channel buffer at its last slot, with n + 1 in the other buffer
+    behind = 0;
+    foreach (rx_stall_ends[i]) begin
+      beat = rx_stall_ends[i] - first;
+      $display("last_pass: stall ended on beat %0d of codeword %0d", beat % CODEWORD_BEATS, beat / CODEWORD_BEATS);
+      if (beat >= 2 * CODEWORD_BEATS && beat % CODEWORD_BEATS <= COLUMN_BEATS + 1) begin
+        behind++;
+      end
+    end
+    $display("last_pass: %0d codewords ended at the pass limit with the next one waiting", behind);
+    if (behind == 0) begin
+      report_error("last_pass: no codeword ended at the pass limit with the next one waiting");
+    end
+  endtask
+
   // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
@@ -1478,6 +1537,7 @@ module fec_decoder_tb;
     rx_first_after_reset = 0;
     rx_gap_cycles        = 0;
     rx_ready_late        = 1'b0;
+    rx_stalled           = 1'b0;
     ready_low_cycles     = 0;
     ready_low_run        = 0;
     ready_low_longest    = 0;
@@ -1564,12 +1624,12 @@ module fec_decoder_tb;
       "framing":         test_framing();
       "single_errors":   test_single_errors();
       "overflow":        test_overflow();
-      "uncorrectable":   test_uncorrectable();
       "fail_then_clean": test_fail_then_clean();
       "core_reset":      test_core_reset();
       "cfg_reset":       test_cfg_reset();
       "registers":       test_registers();
       "stream":          test_stream();
+      "last_pass":       test_last_pass();
       default:           fail_now($sformatf("unknown +test=%s", test_name));
     endcase
 
