@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # tools.mk
-# Tool paths and the synthesis and equivalence recipes
+# Tool paths and recipes that name the tools
 # ------------------------------------------------------------------
 
 ifndef TOOLS_DIR
@@ -41,6 +41,52 @@ define EQUIV_RECIPE
 cd $(PROJECT_DIR) && \
 RTL_FILE_LIST=$(RTL_FILE_LIST) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 NUM_CORES=$(NUM_CORES) TMPDIR=/tmp $(TOOLS_DIR)/equiv $(EQUIV_DIR) $(EQUIV_NETLIST)
+endef
+
+# ------------------------------------------------------------------
+# Sessions of the layout tool outside the stock flow
+# ------------------------------------------------------------------
+# laypnr starts with an empty Tcl package path, so the view check gets
+# tcllib's folder in TCLLIBPATH and appends it itself
+LAYOUT_SESSION = $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+TCLLIB_DIR    ?= /usr/share/tcltk
+
+# ------------------------------------------------------------------
+# Shifter path report of SHIFTER_DEF into SHIFTER_TSV
+# ------------------------------------------------------------------
+define SHIFTER_RECIPE
+rm -rf $(SHIFTER_DIR) && mkdir -p $(SHIFTER_DIR)
+@cd $(SHIFTER_DIR) && TMPDIR=/tmp SHIFTER_LEFS="$(KIT_LEFS)" SHIFTER_LIBS="$(KIT_LIBS_SS)" \
+SHIFTER_DEF=$(abspath $(SHIFTER_DEF)) SHIFTER_SPEF=$(abspath $(SHIFTER_SPEF)) \
+SHIFTER_SDC=$(abspath $(SHIFTER_SDC)) SHIFTER_TSV=$(abspath $(SHIFTER_TSV)) \
+$(LAYOUT_SESSION) $(PROJECT_DIR)/scripts/shifter_report.tcl > shifter_report.log 2>&1 || \
+{ grep -v '^\[WARNING' shifter_report.log | tail -5; exit 1; }
+@sed -n '/^row /,$$p' $(SHIFTER_DIR)/shifter_report.log
+endef
+
+# ------------------------------------------------------------------
+# Check of the views in VIEWS_DIR against the sign-off run in SIGNOFF_DIR
+# ------------------------------------------------------------------
+# One session for the abstract and one for each mode and corner. A
+# session passes only with exit 0 and its pass line.
+CHECK_VIEWS_LOG = $(CHECK_VIEWS_WORK)/$(1)$(if $(2),_$(2)_$(3)).log
+
+CHECK_VIEWS_SESSION = @cd $(CHECK_VIEWS_WORK) && \
+    CHECK_PART=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_DESIGN=fec_decoder \
+    CHECK_VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) \
+    CHECK_SETUP_TOLERANCE_PS=$(CHECK_SETUP_TOLERANCE_PS) CHECK_HOLD_TOLERANCE_PS=$(CHECK_HOLD_TOLERANCE_PS) \
+    CHECK_LEFS="$(KIT_LEFS)" CHECK_LIBS="$(KIT_LIBS_$(3))" \
+    TMPDIR=/tmp TCLLIBPATH=$(TCLLIB_DIR) timeout $(CHECK_VIEWS_TIMEOUT) \
+    $(LAYOUT_SESSION) $(PROJECT_DIR)/scripts/check_views.tcl > $(CHECK_VIEWS_LOG) 2>&1; \
+    status=$$?; grep -E '^(views:|VIEWS PASS|FAIL)' $(CHECK_VIEWS_LOG); \
+    test $$status -eq 0 && grep -q '^VIEWS PASS' $(CHECK_VIEWS_LOG) || \
+    { echo "FAIL views: $(strip $(1) $(2) $(3)) session ended with exit $$status, see $(CHECK_VIEWS_LOG)"; exit 1; }
+
+define CHECK_VIEWS_RECIPE
+rm -rf $(CHECK_VIEWS_WORK) && mkdir -p $(CHECK_VIEWS_WORK)
+$(call CHECK_VIEWS_SESSION,abstract)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call CHECK_VIEWS_SESSION,timing,$(mode),$(corner))
+))
 endef
 
 include $(TOOLS_DIR)/checks.mk
