@@ -20,7 +20,6 @@ include flow/flow.mk
 
 FINAL_DEF     = $(STAGES)/6_final.def
 FINAL_NETLIST = $(STAGES)/6_final.v
-VIEWS         = $(BUILD)/views
 
 # ------------------------------------------------------------------
 # Model and cases
@@ -68,30 +67,35 @@ own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 signoff: final views $(FINAL_NETLIST)
 	signoff run $(CONFIG)
 	$(MAKE) own-checks
-	$(MAKE) shifter-report
+	$(MAKE) check-views
 
 # ------------------------------------------------------------------
 # Shifter paths of the routed block
 # ------------------------------------------------------------------
-# The slow-corner files are the stock flow's own lists, printed by it
-# from a work folder of this report
-SHIFTER_DIR   = $(BUILD)/shifter
-SHIFTER_TSV   = $(BUILD)/reports/shifter_paths.tsv
-SHIFTER_SPEF  = $(VIEWS)/fec_decoder_SS.spef
-SHIFTER_FLOW  = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SHIFTER_DIR))/work
-SHIFTER_PRINT = $(shell $(SHIFTER_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+# make views writes the full table into the views folder. This target
+# writes it again from the views there.
+shifter-report: $(SHIFTER_DEF) $(SHIFTER_SPEF) $(SHIFTER_SDC)
+	$(SHIFTER_RECIPE)
 
-shifter-report: $(FINAL_DEF) $(SHIFTER_SPEF)
-	mkdir -p $(SHIFTER_DIR) $(dir $(SHIFTER_TSV))
-	cd $(SHIFTER_DIR) && TMPDIR=/tmp \
-	    SHIFTER_LEFS="$(call SHIFTER_PRINT,TECH_LEF) $(call SHIFTER_PRINT,SC_LEF) $(call SHIFTER_PRINT,ADDITIONAL_LEFS)" \
-	    SHIFTER_LIBS="$(call SHIFTER_PRINT,SLOW_LIB_FILES)" \
-	    SHIFTER_DEF=$(abspath $(FINAL_DEF)) SHIFTER_SPEF=$(abspath $(SHIFTER_SPEF)) \
-	    SHIFTER_SDC=$(abspath $(SYNTH_SDC)) SHIFTER_TSV=$(abspath $(SHIFTER_TSV)) \
-	    openroad -no_splash -threads $(THREADS) -exit $(abspath scripts/shifter_report.tcl) \
-	    > shifter_report.log 2>&1 || { grep -v '^\[WARNING' shifter_report.log | tail -5; exit 1; }
-	sed -n '/^row /,$$p' $(SHIFTER_DIR)/shifter_report.log
+# ------------------------------------------------------------------
+# Hand-off views against sign-off
+# ------------------------------------------------------------------
+# The views are read alone with the kit's libraries, and their worst
+# setup and hold in each mode and corner are held to the sign-off run
+# in SIGNOFF_DIR. The layout tool extracts about 7% more wire
+# capacitance than sign-off does, which costs up to 12 ps of setup on
+# the 1 ns paths, and the two timers derate the reference register's
+# clock path differently on port paths. Hold paths are short and agree
+# within 1 ps, so their tolerance stays below the 10 ps hold margin.
+SIGNOFF_DIR               ?= $(BUILD)/signoff
+CHECK_VIEWS_WORK          ?= $(VIEW_WORK)/check
+CHECK_SETUP_TOLERANCE_PS  ?= 15
+CHECK_HOLD_TOLERANCE_PS   ?= 5
+CHECK_VIEWS_TIMEOUT       ?= 900
+
+.PHONY: check-views
+check-views:
+	$(CHECK_VIEWS_RECIPE)
 
 # ------------------------------------------------------------------
 # Layout picture

@@ -142,27 +142,72 @@ $(STAGES)/6_final.gds: $(STAGES)/6_final.def
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
-# Each corner's timing view is written in a session with only that
-# corner loaded, because with both loaded the fast view takes the slow
-# clock-to-output. The timing SDC drops set_driving_cell.
-VIEWS_DIR  ?= $(PROJECT_DIR)/build/views
-VIEW_SDC    = $(FLOW_WORK)/views/fec_decoder_func_undriven.sdc
-VIEW_MODES  = func shift
-VIEW_FILES  = $(foreach corner,SS FF,$(VIEWS_DIR)/fec_decoder_$(corner).lib $(VIEWS_DIR)/fec_decoder_$(corner).spef) \
-              $(VIEWS_DIR)/fec_decoder.lef $(VIEWS_DIR)/fec_decoder.gds $(VIEWS_DIR)/fec_decoder.v \
-              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/fec_decoder_$(mode).sdc)
+# The parasitics and the abstract come first. Each mode's hand-off SDC
+# is then written from a session with both corners and their parasitics
+# loaded, with the reference register of the port budgets spelled out,
+# so that it needs none of the sign-off procedures. Each timing view is
+# written in a session with only its own corner loaded, because with
+# both the fast view takes the slow clock-to-output, and from the
+# hand-off SDC without set_driving_cell, which the model would count
+# into every arc. The shifter path table is the last view.
+VIEWS_DIR    ?= $(PROJECT_DIR)/build/views
+VIEW_WORK    ?= $(patsubst %/,%,$(VIEWS_DIR))_work
+VIEW_MODES    = func shift
+VIEW_CORNERS  = SS FF
+VIEW_SCRIPTS  = $(foreach script,views view_constraints view_timing,$(PROJECT_DIR)/flow/$(script).tcl) \
+                $(PROJECT_DIR)/scripts/shifter_report.tcl
+VIEW_FILES    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fec_decoder_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/fec_decoder_$(mode).sdc \
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fec_decoder_$(mode)_$(corner).lib)) \
+                $(foreach type,lef gds def v,$(VIEWS_DIR)/fec_decoder.$(type)) \
+                $(SHIFTER_TSV)
+
+# Kit files as the stock flow lists them
+FLOW_PRINT  = $(shell $(MAKE) --no-print-directory -s -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) print-$(1) | sed -n 's/^$(1): //p')
+KIT_LEFS    = $(call FLOW_PRINT,TECH_LEF) $(call FLOW_PRINT,SC_LEF) $(call FLOW_PRINT,ADDITIONAL_LEFS)
+KIT_LIBS_SS = $(call FLOW_PRINT,SLOW_LIB_FILES)
+KIT_LIBS_FF = $(call FLOW_PRINT,FAST_LIB_FILES)
+
+# One session on the routed database: script, log name and settings
+VIEW_SESSION = $(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
+               LOG_DIR=$(VIEW_WORK) VIEWS_DIR=$(VIEWS_DIR) $(3) > /dev/null 2>&1 || \
+               { tail -20 $(VIEW_WORK)/$(2).log; exit 1; }
+
+# Hand-off SDC of mode $(1), and its copy for the timing views
+VIEW_CONSTRAINTS = $(call VIEW_SESSION,view_constraints,7_views_$(1)_sdc, \
+                   VIEW_SOURCE_SDC=$(PROJECT_DIR)/constraints/fec_decoder_$(1).sdc \
+                   VIEW_HANDOFF_SDC=$(VIEWS_DIR)/fec_decoder_$(1).sdc \
+                   VIEW_SPEFS='slow $(VIEWS_DIR)/fec_decoder_SS.spef fast $(VIEWS_DIR)/fec_decoder_FF.spef') && \
+                   sed '/^ *set_driving_cell/d' $(VIEWS_DIR)/fec_decoder_$(1).sdc > $(VIEW_WORK)/fec_decoder_$(1)_undriven.sdc
+
+# Timing view of mode $(1) at corner $(2), the stock flow's corner $(3)
+VIEW_TIMING = $(call VIEW_SESSION,view_timing,7_views_$(1)_$(2),CORNERS=$(3) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+              VIEW_SPEF=$(VIEWS_DIR)/fec_decoder_$(2).spef VIEW_SDC=$(VIEW_WORK)/fec_decoder_$(1)_undriven.sdc)
+
+# Shifter paths of the routed block, from the views alone
+SHIFTER_DIR  = $(VIEW_WORK)/shifter
+SHIFTER_DEF  = $(VIEWS_DIR)/fec_decoder.def
+SHIFTER_SPEF = $(VIEWS_DIR)/fec_decoder_SS.spef
+SHIFTER_SDC  = $(VIEWS_DIR)/fec_decoder_func.sdc
+SHIFTER_TSV  = $(VIEWS_DIR)/fec_decoder_shifter_paths.tsv
 
 .PHONY: views
-views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(PROJECT_DIR)/flow/views.tcl
-	mkdir -p $(VIEWS_DIR) $(dir $(VIEW_SDC))
-	sed '/^ *set_driving_cell/d' $(SYNTH_SDC) > $(VIEW_SDC)
-	$(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_SS CORNERS=slow \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=SS VIEW_ABSTRACT=1
-	$(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_FF CORNERS=fast \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=FF VIEW_ABSTRACT=0
+views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(VIEW_SCRIPTS) \
+       $(foreach mode,$(VIEW_MODES),$(PROJECT_DIR)/constraints/fec_decoder_$(mode).sdc)
+	rm -rf $(VIEW_WORK) && mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	$(call VIEW_SESSION,views,7_views_SS,CORNERS=slow VIEW_CORNER=SS VIEW_ABSTRACT=1)
+	$(call VIEW_SESSION,views,7_views_FF,CORNERS=fast VIEW_CORNER=FF VIEW_ABSTRACT=0)
+	$(call VIEW_CONSTRAINTS,func)
+	$(call VIEW_CONSTRAINTS,shift)
+	$(call VIEW_TIMING,func,SS,slow)
+	$(call VIEW_TIMING,func,FF,fast)
+	$(call VIEW_TIMING,shift,SS,slow)
+	$(call VIEW_TIMING,shift,FF,fast)
 	cp $(STAGES)/6_final.gds $(VIEWS_DIR)/fec_decoder.gds
+	cp $(STAGES)/6_final.def $(VIEWS_DIR)/fec_decoder.def
 	cp $(STAGES)/6_final.v $(VIEWS_DIR)/fec_decoder.v
-	$(foreach mode,$(VIEW_MODES),cp $(PROJECT_DIR)/constraints/fec_decoder_$(mode).sdc $(VIEWS_DIR)/;)
+	$(SHIFTER_RECIPE)
 	ls -l $(VIEW_FILES)
 
 # ------------------------------------------------------------------

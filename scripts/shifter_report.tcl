@@ -62,8 +62,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------
-# The port budgets in the SDC count from the mean clock arrival of the
-# built tree, which the flag below selects
+# The hand-off SDC names the registers that its port budgets count
+# from. The flag serves an SDC that picks them behind the built tree.
 set ::clock_tree_built 1
 if {[catch {read_sdc [need_file $::env(SHIFTER_SDC)]} message]} {
   fail "SDC not read: $message"
