@@ -64,8 +64,10 @@ own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
 	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
 
-signoff: final views $(FINAL_NETLIST)
+# The views take the sign-off run's parasitics, so they follow it
+signoff: final $(FINAL_NETLIST)
 	signoff run $(CONFIG)
+	$(MAKE) views
 	$(MAKE) own-checks
 	$(MAKE) check-views
 
@@ -82,11 +84,11 @@ shifter-report: $(SHIFTER_DEF) $(SHIFTER_SPEF) $(SHIFTER_SDC)
 # ------------------------------------------------------------------
 # The views are read alone with the kit's libraries, and their worst
 # setup and hold in each mode and corner are held to the sign-off run
-# in SIGNOFF_DIR. The layout tool extracts about 7% more wire
-# capacitance than sign-off does, which costs up to 12 ps of setup on
-# the 1 ns paths, and the two timers derate the reference register's
-# clock path differently on port paths. Hold paths are short and agree
-# within 1 ps, so their tolerance stays below the 10 ps hold margin.
+# in SIGNOFF_DIR, whose parasitics they carry. On port paths, which
+# count from a reference register, the layout tool's timer read 9.4 ps
+# less setup than sign-off at FF with the same parasitics (the wp_in
+# inputs, run 011). Every other figure agreed within 2 ps, so the hold
+# tolerance stays below the 10 ps hold margin.
 SIGNOFF_DIR               ?= $(BUILD)/signoff
 CHECK_VIEWS_WORK          ?= $(VIEW_WORK)/check
 CHECK_SETUP_TOLERANCE_PS  ?= 15

@@ -142,16 +142,20 @@ $(STAGES)/6_final.gds: $(STAGES)/6_final.def
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
-# The parasitics and the abstract come first. Each mode's hand-off SDC
-# is then written from a session with both corners and their parasitics
-# loaded, with the reference register of the port budgets spelled out,
-# so that it needs none of the sign-off procedures. Each timing view is
+# The parasitics are the sign-off run's own extraction, so that the
+# views, the shifter table and the chip time the block as sign-off did,
+# and a sign-off run must come first. The abstract follows. Each mode's
+# hand-off SDC is then written from a session with both corners and
+# their parasitics loaded, with the reference register of the port
+# budgets spelled out, so that it needs none of the sign-off
+# procedures. Each timing view is
 # written in a session with only its own corner loaded, because with
 # both the fast view takes the slow clock-to-output, and from the
 # hand-off SDC without set_driving_cell, which the model would count
 # into every arc. The shifter path table is the last view.
 VIEWS_DIR    ?= $(PROJECT_DIR)/build/views
 VIEW_WORK    ?= $(patsubst %/,%,$(VIEWS_DIR))_work
+VIEW_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/fec_decoder/parasitics
 VIEW_MODES    = func shift
 VIEW_CORNERS  = SS FF
 VIEW_SCRIPTS  = $(foreach script,views view_constraints view_timing,$(PROJECT_DIR)/flow/$(script).tcl) \
@@ -194,10 +198,11 @@ SHIFTER_TSV  = $(VIEWS_DIR)/fec_decoder_shifter_paths.tsv
 
 .PHONY: views
 views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(VIEW_SCRIPTS) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef) \
        $(foreach mode,$(VIEW_MODES),$(PROJECT_DIR)/constraints/fec_decoder_$(mode).sdc)
 	rm -rf $(VIEW_WORK) && mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
-	$(call VIEW_SESSION,views,7_views_SS,CORNERS=slow VIEW_CORNER=SS VIEW_ABSTRACT=1)
-	$(call VIEW_SESSION,views,7_views_FF,CORNERS=fast VIEW_CORNER=FF VIEW_ABSTRACT=0)
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_SPEF_DIR)/$(corner).spef $(VIEWS_DIR)/fec_decoder_$(corner).spef;)
+	$(call VIEW_SESSION,views,7_views_abstract,CORNERS=slow)
 	$(call VIEW_CONSTRAINTS,func)
 	$(call VIEW_CONSTRAINTS,shift)
 	$(call VIEW_TIMING,func,SS,slow)
