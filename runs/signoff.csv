@@ -1,16 +1,16 @@
 name,figure,value
 fec_decoder,bench_cycles,24755
 fec_decoder,bench_sector_cycles,3456
-fec_decoder,cell_area_um2,7220.25
+fec_decoder,cell_area_um2,7228.27
 fec_decoder,core_area_um2,34867.8
 fec_decoder,die_area_um2,36506.8
 fec_decoder,excepted_endpoints,368
 fec_decoder,exceptions,20
-fec_decoder,hold_slack_ns,0.005402
+fec_decoder,hold_slack_ns,0.009106
 fec_decoder,max_delays_ns,1
 fec_decoder,period_ns,1
-fec_decoder,power_mw,86.127
-fec_decoder,setup_slack_ns,0.115864
+fec_decoder,power_mw,86.1345
+fec_decoder,setup_slack_ns,0.072662
 fec_decoder,synth_cells,45767
 fec_decoder,timed_endpoints,28910
-fec_decoder,wire_length_um,495993
+fec_decoder,wire_length_um,496002
