@@ -19,73 +19,89 @@ from north to south with a fixed latency of two cycles. Its ports,
 registers and transfer rules are given in the interface manual, and its
 design, floorplan and clocking in the specification.
 
-No figure in these notes is a measurement. The sizes, budgets and powers
-are targets or estimates, and the measured figures are recorded in
-``runs/`` as the runs that give them are made.
+The measured figures in these notes come from the sign-off run of the
+recorded layout, run 011 in ``runs/``, unless a section names another run.
+Figures that rest on the SRAM macros' views are estimates (section 8).
 
 2. Views
 ========
 
 ``make views`` builds the hand-off views from the routed design and writes
-them to ``build/views/``. They are listed below.
+them to ``build/views/``. ``make check-views`` then reads them in a fresh
+session with the kit's libraries alone and compares them with the sign-off
+run (section 9). The views are listed below.
 
-+--------------+--------------------------+----------------------------------------------------------+
-| View         | File                     | Content                                                  |
-+==============+==========================+==========================================================+
-| Layout       | fec_decoder.gds          | Routed layout with the standard cells merged. The kit's  |
-|              |                          | SRAM macros have no layout, so each stands as an empty   |
-|              |                          | cell of its own name, to be replaced by the real memory  |
-+--------------+--------------------------+----------------------------------------------------------+
-| Abstract     | fec_decoder.lef          | Outline, signal pins, supply pins on M9, obstructions    |
-+--------------+--------------------------+----------------------------------------------------------+
-| Timing, slow | fec_decoder_SS.lib       | SS corner, 0.63 V, 100 C                                 |
-+--------------+--------------------------+----------------------------------------------------------+
-| Timing, fast | fec_decoder_FF.lib       | FF corner, 0.77 V, 0 C                                   |
-+--------------+--------------------------+----------------------------------------------------------+
-| Netlist      | fec_decoder.v            | Routed netlist with scan chains and the macros as        |
-|              |                          | instances                                                |
-+--------------+--------------------------+----------------------------------------------------------+
-| Parasitics   | fec_decoder_SS.spef,     | Extracted from the routed layout, one file a corner      |
-|              | fec_decoder_FF.spef      |                                                          |
-+--------------+--------------------------+----------------------------------------------------------+
-| Constraints  | fec_decoder_func.sdc,    | The block's constraints in functional and scan shift     |
-|              | fec_decoder_shift.sdc    | mode                                                     |
-+--------------+--------------------------+----------------------------------------------------------+
++-----------------------------------+----------------------------------------------------------------+
+| File                              | Content                                                        |
++===================================+================================================================+
+| fec_decoder.gds                   | Routed layout with the standard cells merged. The kit's SRAM   |
+|                                   | macros have no layout, so each stands as an empty cell of its  |
+|                                   | own name, to be replaced by the real memory                    |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder.lef                   | Outline, signal pins, supply pins on M9, obstructions on M1    |
+|                                   | to M9 over the whole block                                     |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder_func_SS.lib,          | Timing of functional mode at SS (0.63 V, 100 C) and FF         |
+| fec_decoder_func_FF.lib           | (0.77 V, 0 C)                                                  |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder_shift_SS.lib,         | Timing of scan shift at SS and FF                              |
+| fec_decoder_shift_FF.lib          |                                                                |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder.v                     | Routed netlist with the scan chains and the macros as          |
+|                                   | instances                                                      |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder.def                   | Routed DEF, which the view check compares with the LEF         |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder_SS.spef,              | Parasitics of the routed layout as the sign-off run extracted  |
+| fec_decoder_FF.spef               | them, one file a corner                                        |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder_func.sdc,             | The block's constraints in functional and scan shift mode,     |
+| fec_decoder_shift.sdc             | with their reference registers spelled out                     |
++-----------------------------------+----------------------------------------------------------------+
+| fec_decoder_shifter_paths.tsv     | Slack, wire delay and length of every shifter path at SS, per  |
+|                                   | block row, direction and endpoint register                     |
++-----------------------------------+----------------------------------------------------------------+
 
-Each timing view is written from a session that holds its own corner
-only. The views model the clock insertion delay inside the block and put
-no driving cell on the clock inputs, so the chip's own clock drivers
-apply.
+Each Liberty view is written from a session that holds its own mode and
+corner only, from the hand-off SDC without its driving cells, so the
+chip's own drivers apply. The views model the clock insertion delay inside
+the block. The port arcs start or end at registers and pass through no
+macro.
 
-The SRAM macros have typical timing views only. The block's internal paths
-through them are signed off with those views derated by 10%, so their
-slack is an estimate. The port arcs of the block's timing views start or
-end at registers and pass through no macro.
+The hand-off SDCs are written from the routed session. They count every
+port budget from one register clock pin per clock, the one whose arrival
+is nearest the mean arrival at the port registers at both SS and FF.
+The pins are named in the SDCs themselves (on the layout of run 011,
+``u_ldpc_ctrl.row_scale_backward[77]`` for ``clk`` and
+``u_config_regs.control_pass_limit[3]`` for ``cfg_clk``). The SDCs need
+no file of the project or of its sign-off tool.
 
 3. Outline and pins
 ===================
 
-The outline is a rectangle 1.2 times as wide as tall. Its size is fixed at
-RTL freeze from the cell area of the first synthesis (specification,
-section 9.1). For the expected cell area it lies between 202.3 x 168.6 um
-and 215.1 x 179.3 um. The pins are grouped by edge as below, and their
-exact places are in the LEF view.
+The outline was fixed at RTL freeze and is set in the flow. The die is
+209.304 x 174.420 um (36,506.8 um2), 1.2 times as wide as tall, and the
+core lies 2.16 um inside it on every side (204.984 x 170.100 um). The pins
+are grouped by edge as below. Coordinates are pin centres from the lower
+left corner of the die, as the LEF gives them.
 
-=====  ====================  =====================================  =====
-Edge   Interface             Ports                                  Layer
-=====  ====================  =====================================  =====
-North  Register port         reg_*, cfg_clk, cfg_rst_n              M5
-North  Core clock and reset  clk, rst_n                             M5
-North  Pass-through inputs   wp_in_*                                M5
-South  Pass-through outputs  wp_out_*                               M5
-South  Test                  scan_en, test_mode, scan_in, scan_out  M5
-West   Read channel          rx_*                                   M4
-East   Sector stream         m_axis_*                               M4
-=====  ====================  =====================================  =====
+=====  ====================  =====================================  =====  ==========  ==================
+Edge   Interface             Ports                                  Layer  Pitch (um)  Range (um)
+=====  ====================  =====================================  =====  ==========  ==================
+North  Pass-through inputs   wp_in_*                                M5          0.096  x 6.108 to 31.356
+North  Register port         reg_*, cfg_clk, cfg_rst_n              M5          0.096  x 100.38 to 107.68
+North  Core clock and reset  clk, rst_n                             M5          0.384  x 104.65 to 105.04
+South  Pass-through outputs  wp_out_*                               M5          0.096  x 6.108 to 31.356
+South  Test                  scan_en, test_mode, scan_in, scan_out  M5          0.384  x 70.72 to 83.39
+West   Read channel          rx_*                                   M4          0.096  y 86.22 to 88.14
+East   Sector stream         m_axis_*                               M4          0.096  y 88.33 to 95.05
+=====  ====================  =====================================  =====  ==========  ==================
 
-The block uses every metal layer from M1 to M9, so no chip signal can be
-routed over it. The write path's bus crosses it through the pass-through
-instead (section 6).
+Each ``wp_out`` bit leaves at the same x as its ``wp_in`` bit. The block
+uses every metal layer from M1 to M9, so no chip signal can be routed over
+it, and the LEF obstructs all nine layers over the whole block. The pins
+are reached from outside the block's edge. The write path's bus crosses
+the block through the pass-through instead (section 6).
 
 4. Clocks and resets
 ====================
@@ -106,8 +122,17 @@ other, and a pulse must cover at least three rising edges of its running
 clock. What each reset alone does is given in the interface manual,
 section 5. The pass-through is never reset.
 
-The port budgets count from the mean clock arrival at the block's
-registers, which the timing views include as the clock insertion delay.
+The block's clock trees start at its clock pins. The chip's clock tree
+must allow for the insertion delay below, the mean arrival at the port
+registers that sign-off measured on the layout of run 011.
+
+=========  ========  ========  ==================================
+Clock      SS        FF        Spread at the port registers, SS
+=========  ========  ========  ==================================
+clk        227.6 ps  134.2 ps  8.3 ps
+cfg_clk    93.9 ps   50.9 ps   0.6 ps
+=========  ========  ========  ==================================
+
 The register port is timed against ``cfg_clk`` as it enters the block. A
 chip that makes ``cfg_clk`` by dividing another clock must bring that
 divided clock to the ``cfg_clk`` pin and time the register port against
@@ -117,9 +142,10 @@ it there, not against its source.
 ===============
 
 Each interface leaves the chip the share of the cycle below, in both
-directions, counted from the clock at the block's registers. Every port of
-the block has a register at its pin. The budgets assume a ``BUFx2`` driver
-and a load of 5 fF at each port.
+directions, counted from the clock at the block's port registers. Every
+port of the block has a register at its pin. The sign-off constraints
+assume a ``BUFx2`` driver and a load of 5 fF at each port. The Liberty
+views carry no driver.
 
 ========================  ========  ==============  =================
 Interface                 Ports     Clock           Outside the block
@@ -140,33 +166,92 @@ carries ``wp_in_data`` of two cycles before while ``wp_out_valid`` is high
 (interface manual, section 6). The pass-through has no ready and no reset,
 and a core reset does not disturb it.
 
-The pass-through occupies a band over the west macro column. Its 264 input
-pins stand at the west end of the north edge, spread over about 38 um, and
-each output pin lies directly south of its input pin on the south edge.
-The encoder's bus should therefore reach the north edge above this band,
-and the write channel's bus should leave from the south edge below it.
-Each side has 0.55 ns of the cycle outside the block.
+The pass-through occupies a band over the west macro column. Its input
+pins stand at the west end of the north edge and each output pin lies
+directly south of its input pin (section 3). The encoder's bus should
+therefore reach the north edge above this band, and the write channel's
+bus should leave from the south edge below it. Each side has 0.55 ns of
+the cycle outside the block. The input budget's minimum delay is zero, so
+the block holds its own hold buffers on every ``wp_in`` bit.
 
 7. Power
 ========
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-M9 straps that cross the block, each over its full length, and the chip's
-grid joins them on M9. M8 and M9 carry nothing but the block's grid.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are
+19 straps of each rail on M9, 1.6 um wide at a pitch of 10.8 um, each over
+the full core height, and the chip's grid joins them on M9. M8 and M9
+carry nothing but the block's grid.
 
-The block's own static drop is held to 3% of the supply on each rail,
-21 mV at 0.70 V, measured from its M9 pins with the power of the
-workload run. The chip's drop up to those pins adds to it and must be
-budgeted at the chip. The SRAM power of 26.5 mW in that analysis is an
-estimate, because the macros have typical views only.
+The specification gives the block 3% of the supply as its static drop on
+each rail. Sign-off measured 1.17% (8.2 mV at 0.70 V) in run 011, from
+the block's M9 pins with the power of the workload run, 86.1 mW at TT.
+The chip's own drop from its bumps to those pins adds to the block's. To
+stay within the block's 3%, the chip's grid may therefore drop at most
+1.83% of the supply up to the M9 pins, or the chip's budget must account
+for the sum of both. The 26.5 mW of SRAM power in that analysis is the
+specification's estimate, because the macros have no power views of
+their own.
 
-8. Test
-=======
+8. SRAM views
+=============
+
+The nine macros are the kit's fakeram and fakeregfile macros. Their Liberty
+views are typical only and serve both corners, so sign-off derates their
+cell delays by 10% (0.90 early, 1.10 late) and every timing figure of a
+path through a macro is an estimate. Their power comes from the
+specification's estimates (6 mW per 256x256, 3 mW per 64x256, 2 mW per
+128x64 and 1.5 mW per 64x64), and they have no layout, so the GDS holds
+empty cells in their place. The real memories' views must replace all
+three before tape-out, and the block's timing, power and drop must then be
+checked again.
+
+9. View check
+=============
+
+``make check-views`` runs one session for the abstract and one for each
+mode and corner, from the views folder and the kit's libraries alone. It
+fails unless the LEF pins equal the routed DEF's ports by name, layer and
+position, the obstructions cover M1 to M7 over the core, VDD and VSS lie
+on M9, each hand-off SDC loads without any sourced file, each Liberty view
+has a pin for every port and an arc for every clocked port, and each mode
+and corner gives worst setup within 15 ps and worst hold within 5 ps of
+sign-off's figures. The SPEF files are the sign-off run's own extraction.
+On the layout of run 011 every figure agreed within 2 ps, except setup at
+FF in functional mode, where the port paths from ``wp_in`` read 9.4 ps
+less in the layout tool's timer than in sign-off's.
+
+10. Test
+========
 
 Scan shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` and
 ``test_mode`` high. In functional use both inputs are held low. Chain
-``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are
-clocked by ``clk`` and chain 15 by ``cfg_clk``. The length of each chain
-is recorded in ``runs/`` by the run that stitches the chains. The macros
-are not in the chains, and ``test_mode`` keeps them from being written
-while the chains shift.
+``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are listed
+below.
+
+========  ========  ===================
+Chains    Clock     Flip-flops a chain
+========  ========  ===================
+0 to 14   clk       412 to 414
+15        cfg_clk   107
+========  ========  ===================
+
+The 6,295 flip-flops were flushed through all 16 chains on the routed
+netlist by the project's scan shift simulation. The macros are not in the
+chains, and ``test_mode`` keeps them from being written while the chains
+shift.
+
+11. Make targets
+================
+
+The table below gives the make target that writes or checks each
+hand-off item.
+
+====================  ===============================================================
+Target                Result
+====================  ===============================================================
+``make final``        Routed layout and GDS in the flow's build folder
+``make views``        Every file of section 2 in ``build/views/``
+``make check-views``  The view check of section 9
+``make signoff``      All of the above from a clean checkout, the whole sign-off run
+                      and the project's own checks
+====================  ===============================================================
