@@ -23,8 +23,8 @@ integration notes describe.
 
 The layout of the release was signed off by the whole sign-off run of
 run 011, which ended in SIGNOFF PASS and recorded its figures in
-``runs/signoff.csv``. The release run rebuilds everything from a clean
-checkout with ``make signoff`` (section 5).
+``runs/signoff.csv``, and again by the release run from a clean checkout
+(run 012, section 5).
 
 2. Targets and results
 ======================
@@ -112,7 +112,11 @@ the views to sign-off. The full shifter path table is part of the views.
 5. Release run
 ==============
 
-The release run is a ``make signoff`` from a fresh clone of the release
-commit, with an empty build folder and an empty home folder. Its record
-is added to ``runs/`` after the run, together with the release commit's
-name in this section.
+Release 1.0 is commit ``5952b4b``, tagged ``v1.0``. A ``make signoff``
+from a fresh clone of it, with an empty build folder and an empty home
+folder, rebuilt the layout that run 011 recorded, byte for byte, and ended
+in SIGNOFF PASS with 29 checks, the record check included, with the
+project's own checks and the view check passing (run 012, 20 min 43 s).
+The same commit passed continuous integration in 7 min 52 s. The commits
+after it add only the release run's record, its shifter path table and
+these notes' naming of the commit.

@@ -127,10 +127,23 @@ SPEF, which read 1.2 ps below sign-off on run 010's path. Sign-off's worst
 shift hold is now the counter-bank scan hop that also binds in functional
 mode.
 
-4. New worst setup path
-=======================
+4. Worst paths of the signed-off layout
+=======================================
 
-The rebuilt layout's worst setup path is the increment of the 32-bit
+The worst paths of the rebuilt layout in sign-off's reports are listed
+below, in the form of section 1.
+
+=====================  ======================================  ======================================  =======  =======  ======
+Check                  Startpoint                              Endpoint                                Launch   Capture  Slack
+=====================  ======================================  ======================================  =======  =======  ======
+Setup, func, SS        ``u_counter_bank.codewords[0]``         ``u_counter_bank.codewords[31]``        242.5    208.7    +72.7
+Hold, func, FF         ``u_counter_bank.sectors[1]``           ``u_counter_bank.rs_corrected[5]`` SI   122.1    141.1    +9.1
+Hold, shift, FF        ``u_counter_bank.sectors[1]``           ``u_counter_bank.rs_corrected[5]`` SI   122.1    141.1    +9.1
+Hold, shift, SS        ``u_counter_bank.rs_corrected[2]``      ``u_counter_bank.codewords[0]`` SI      207.8    242.5    +28.6
+=====================  ======================================  ======================================  =======  =======  ======
+
+The three hold paths are the direct scan hops of section 1, limited by
+the flow's hold margin. The worst setup path is the increment of the 32-bit
 codeword counter in the register file's counter bank, 28 cells of carry
 logic from ``codewords[0]`` to ``codewords[31]``::
 
@@ -140,11 +153,13 @@ logic from ``codewords[0]`` to ``codewords[31]``::
     0.0727   slack (MET)
 
 Launch is at 242.5 ps and capture at 208.7 ps, with 24.6 ps of
-reconvergence pessimism given back. On run 010's layout the same endpoint
-had +159.6 ps, because repair had given its start flip-flop an LVT cell
-and most of the chain SLVT cells. Here the start stays RVT, so the
-difference is the repair's choice of cells in another run, not the
-change of margin. Logic depth limits it. The lane decision path of
+reconvergence pessimism given back. On run 010's layout the worst path
+to the same endpoint had +159.6 ps. It started at ``codeword_seen``, an
+LVT flip-flop, and ran through SLVT cells nearly all the way, while here
+it starts at the RVT ``codewords[0]`` with RVT cells at both ends. The
+margin changed only the shift-mode hold repair, whose 17 extra buffers
+moved cells in legalization, and the later repairs then chose other
+cells for this path. Logic depth limits it. The lane decision path of
 section 1 reads +113.8 ps on the new layout.
 
 5. Next steps

@@ -25,4 +25,5 @@ Run  Commit       Stage reached       WNS     TNS   Hold    Overflow  DRC   Area
 008  62ccfe5      Clean make signoff  +115.9  0     +5.4    0         0     7,220  SIGNOFF PASS, 29 checks, record met
 010  645654e      GDS, sign-off       +115.9  0     +5.4    0         0     7,220  Outline fixed, same layout, PASS
 011  1586e5c      GDS, sign-off       +72.7   0     +9.1    0         0     7,228  Scan input margin, PASS, recorded
+012  5952b4b      Clean make signoff  +72.7   0     +9.1    0         0     7,228  Release 1.0, PASS, 29 checks
 ===  ===========  ==================  ======  ====  ======  ========  ====  =====  =================================
