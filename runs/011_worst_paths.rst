@@ -3,9 +3,9 @@
 .. Worst setup and hold paths traced, scan input hold margin
 .. ------------------------------------------------------------------
 
-==================================================
+===================================================
 Run 011: Worst Paths and the Scan Input Hold Margin
-==================================================
+===================================================
 
 1. Worst paths of run 010
 =========================
