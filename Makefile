@@ -6,8 +6,8 @@
 DESIGN  := fec_decoder
 BUILD   := build
 CONFIG  := signoff/$(DESIGN).toml
-# The layout repeats exactly only at one thread count, and the recorded
-# layout was built at twelve
+# The recorded layout was built at twelve threads. Four and eight gave
+# the same routed DEF, but the layout stages stay pinned to one count.
 THREADS = 12
 PYTHON  ?= python3
 

@@ -80,8 +80,9 @@ written down where its cause is recorded.
 * The worst setup path, the 32-bit codeword counter, moved from +159.6 ps
   to +72.7 ps between runs 010 and 011 because repair chose other cells
   for it. The flow gives it no margin of its own (run 011, section 5).
-* The layout repeats exactly at twelve threads, the count that the
-  Makefile pins. Other thread counts were not tried.
+* The Makefile pins the layout stages at twelve threads. Builds at four,
+  eight and twelve threads gave the same routed DEF byte for byte
+  (run 013). Other counts were not tried.
 * The placer put the syndrome rows in the north half of the lane array
   and the lanes in the south half, not the central band of the
   specification's section 9.3, which only the pass-through's regions
@@ -118,5 +119,4 @@ folder, rebuilt the layout that run 011 recorded, byte for byte, and ended
 in SIGNOFF PASS with 29 checks, the record check included, with the
 project's own checks and the view check passing (run 012, 20 min 43 s).
 The same commit passed continuous integration in 7 min 52 s. The commits
-after it add only the release run's record, its shifter path table and
-these notes' naming of the commit.
+after it add only records, documents and a Makefile comment.

@@ -26,4 +26,5 @@ Run  Commit       Stage reached       WNS     TNS   Hold    Overflow  DRC   Area
 010  645654e      GDS, sign-off       +115.9  0     +5.4    0         0     7,220  Outline fixed, same layout, PASS
 011  1586e5c      GDS, sign-off       +72.7   0     +9.1    0         0     7,228  Scan input margin, PASS, recorded
 012  5952b4b      Clean make signoff  +72.7   0     +9.1    0         0     7,228  Release 1.0, PASS, 29 checks
+013  5952b4b      GDS, other threads  .       .     .       .         .     7,228  4 and 8 threads, DEF equals 011
 ===  ===========  ==================  ======  ====  ======  ========  ====  =====  =================================

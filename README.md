@@ -66,9 +66,9 @@ four-state reset simulation and the SLVT share. `make final` builds the layout
 to GDS, `make views` writes the hand-off views into `build/views/`,
 `make check-views` checks them against the sign-off run, and `make signoff`
 rebuilds everything from a clean checkout and runs the whole sign-off, the
-project's own checks and the view check. Every layout stage runs at twelve
-threads, which the Makefile pins, because the layout repeats exactly only at
-a fixed count and the recorded layout was built at twelve.
+project's own checks and the view check. Every layout stage runs at the
+twelve threads of the recorded layout, which the Makefile pins. Builds at four
+and eight threads gave the same routed DEF byte for byte (run 013).
 
 The project needs the installed `signoff` command, which is its sign-off, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Python 3
