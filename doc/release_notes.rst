@@ -113,7 +113,7 @@ the views to sign-off. The full shifter path table is part of the views.
 5. Release run
 ==============
 
-Release 1.0 is commit ``5952b4b``, tagged ``v1.0``. A ``make signoff``
+Release 1.0 is commit ``5952b4b``. A ``make signoff``
 from a fresh clone of it, with an empty build folder and an empty home
 folder, rebuilt the layout that run 011 recorded, byte for byte, and ended
 in SIGNOFF PASS with 29 checks, the record check included, with the

@@ -18,7 +18,7 @@ estimates, sectors, syndromes and erasure lists.
 The die is fixed at 209.304 x 174.420 um (36,506.8 um2) with a core of
 204.984 x 170.100 um, and the RTL is frozen at commit `68834c8`. The release
 notes (`doc/release_notes.rst`) list what the release holds and every known
-limit. Release 1.0 is commit `5952b4b` (tag `v1.0`): `make signoff` from a
+limit. Release 1.0 is commit `5952b4b`: `make signoff` from a
 clean checkout of it rebuilt the recorded layout byte for byte and ended in
 SIGNOFF PASS with 29 checks, the own checks and the view check passing
 (run 012).
