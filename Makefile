@@ -5,11 +5,14 @@
 
 DESIGN  := fec_decoder
 BUILD   := build
-CONFIG  := signoff/$(DESIGN).toml
+CONFIG   = signoff/$(SIGNOFF_NAME).toml
 # The recorded layout was built at twelve threads. Four and eight gave
 # the same routed DEF, but the layout stages stay pinned to one count.
 THREADS = 12
 PYTHON  ?= python3
+
+# Each grade keeps its reset and scan simulations apart
+CHECKS_DIR = $(abspath $(BUILD))/checks$(GRADE_SUFFIX)
 
 .PHONY: all test model cases bench function early slvt own-checks signoff shifter-report views picture clean
 
@@ -37,13 +40,13 @@ rtl/fec_code_pkg.sv doc/code_table.rst: model/code_table.py
 # Function and early sign-off
 # ------------------------------------------------------------------
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench$(GRADE_SUFFIX)
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function$(GRADE_SUFFIX)
 
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early$(GRADE_SUFFIX)
 
 slvt: $(PLACED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
@@ -62,7 +65,7 @@ own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST))
 	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
-	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+	    --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
 
 # The views take the sign-off run's parasitics, so they follow it
 signoff: final $(FINAL_NETLIST)
@@ -80,6 +83,23 @@ shifter-report: $(SHIFTER_DEF) $(SHIFTER_SPEF) $(SHIFTER_SDC)
 	$(SHIFTER_RECIPE)
 
 # ------------------------------------------------------------------
+# Syndrome loop slack per lane
+# ------------------------------------------------------------------
+# LOOP_STAGE synth times the synthesized netlist with ideal clocks and
+# no wires, place the global placement with the placement estimate, and
+# final the routed block with the sign-off run's parasitics.
+LOOP_STAGE ?= final
+LOOP_WORK   = $(BUILD)/loop$(GRADE_SUFFIX)/$(LOOP_STAGE)
+LOOP_TSV    = $(BUILD)/loop$(GRADE_SUFFIX)/loop_$(LOOP_STAGE).tsv
+LOOP_SDC    = $(FUNC_SDC)
+LOOP_SOURCE = $(if $(filter synth,$(LOOP_STAGE)),$(SYNTH_NETLIST),$(if $(filter place,$(LOOP_STAGE)),$(PLACED_DEF),$(FINAL_DEF)))
+LOOP_SPEF   = $(if $(filter final,$(LOOP_STAGE)),$(VIEW_SPEF_DIR)/SS.spef)
+
+.PHONY: loop-slack
+loop-slack: $(LOOP_SOURCE) $(LOOP_SPEF)
+	$(LOOP_RECIPE)
+
+# ------------------------------------------------------------------
 # Hand-off views against sign-off
 # ------------------------------------------------------------------
 # The views are read alone with the kit's libraries, and their worst
@@ -89,7 +109,7 @@ shifter-report: $(SHIFTER_DEF) $(SHIFTER_SPEF) $(SHIFTER_SDC)
 # less setup than sign-off at FF with the same parasitics (the wp_in
 # inputs, run 011). Every other figure agreed within 2 ps, so the hold
 # tolerance stays below the 10 ps hold margin.
-SIGNOFF_DIR               ?= $(BUILD)/signoff
+SIGNOFF_DIR               ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 CHECK_VIEWS_WORK          ?= $(VIEW_WORK)/check
 CHECK_SETUP_TOLERANCE_PS  ?= 15
 CHECK_HOLD_TOLERANCE_PS   ?= 5

@@ -110,3 +110,11 @@ export SCAN_INPUT_HOLD_MARGIN = 45
 # Final report
 # ------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+# The 1.2 GHz grade changes the settings in its own file
+ifeq ($(GRADE),1g2)
+include $(PROJECT_DIR)/flow/config_1g2.mk
+endif

@@ -4,7 +4,32 @@
 # ------------------------------------------------------------------
 
 PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLOW_WORK     ?= $(PROJECT_DIR)/build/flow
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+# 1g0 is the 1.0 GHz layout of release 1.0 and 1g2 the 1.2 GHz grade.
+# Each grade has its own functional SDC, build folders and sign-off
+# configuration.
+GRADE ?= 1g0
+ifeq ($(GRADE),1g0)
+GRADE_SUFFIX :=
+FUNC_SDC     := $(PROJECT_DIR)/constraints/fec_decoder_func.sdc
+else ifeq ($(GRADE),1g2)
+GRADE_SUFFIX := _1g2
+FUNC_SDC     := $(PROJECT_DIR)/constraints/fec_decoder_func_1g2.sdc
+GRADE_SETTINGS = $(PROJECT_DIR)/flow/config_1g2.mk
+GRADE_PLACE_SCRIPTS = $(PROJECT_DIR)/flow/place_regions.tcl $(PROJECT_DIR)/flow/syndrome_band.tcl
+FLOORPLAN_CHECK_ARGS = --config $(GRADE_SETTINGS) --syndrome-band
+else
+$(error GRADE is '$(GRADE)', not 1g0 or 1g2)
+endif
+SHIFT_SDC    := $(PROJECT_DIR)/constraints/fec_decoder_shift.sdc
+MODE_SDC_func  = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+SIGNOFF_NAME := fec_decoder$(subst _,-,$(GRADE_SUFFIX))
+
+FLOW_WORK     ?= $(PROJECT_DIR)/build/flow$(GRADE_SUFFIX)
 RTL_FILE_LIST ?= $(PROJECT_DIR)/rtl/files.f
 NUM_CORES     ?= $(or $(THREADS),12)
 FLOW_HOME     ?= /opt/orfs/flow
@@ -15,7 +40,7 @@ RTL_LISTED    = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(RTL_FILE_
 RTL_SOURCES   = $(foreach file,$(RTL_LISTED),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
 SYNTH_DIR     = $(FLOW_WORK)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/fec_decoder.v
-SYNTH_SDC     = $(PROJECT_DIR)/constraints/fec_decoder_func.sdc
+SYNTH_SDC     = $(FUNC_SDC)
 
 STAGES  = $(FLOW_WORK)/results/asap7/fec_decoder/base
 LOGS    = $(FLOW_WORK)/logs/asap7/fec_decoder/base
@@ -35,12 +60,12 @@ EQUIV_DIR     = $(FLOW_WORK)/equiv
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
 STOCK_FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+             DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) GRADE=$(GRADE) \
              SYNTH_NETLIST=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
              DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
              -o $(STAGES)/1_2_yosys.v -o $(STAGES)/1_2_yosys.sdc
 
-FLOW_SETTINGS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/flow.mk
+FLOW_SETTINGS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/flow.mk $(GRADE_SETTINGS)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -92,7 +117,7 @@ $(STAGES)/2_floorplan.odb: $(STAGES)/2_3_floorplan_tapcell.odb $(PROJECT_DIR)/fl
 place: $(PLACED_DEF) $(REPORTS)/3_checks.log
 detail_place: $(STAGES)/3_place.odb
 
-$(STAGES)/3_1_place_gp_skip_io.odb: $(STAGES)/2_floorplan.odb $(PROJECT_DIR)/flow/passthrough_band.tcl \
+$(STAGES)/3_1_place_gp_skip_io.odb: $(STAGES)/2_floorplan.odb $(PROJECT_DIR)/flow/passthrough_band.tcl $(GRADE_PLACE_SCRIPTS) \
                                     $(PROJECT_DIR)/flow/scan_stitch.tcl
 	$(STOCK_FLOW) do-3_1_place_gp_skip_io
 
@@ -127,7 +152,7 @@ route: $(STAGES)/5_route.odb
 final: $(STAGES)/6_final.def $(STAGES)/6_final.gds
 
 $(STAGES)/4_cts.odb: $(STAGES)/3_place.odb $(PROJECT_DIR)/flow/cts_setup.tcl $(PROJECT_DIR)/flow/cts.tcl \
-                     $(PROJECT_DIR)/flow/modes.tcl $(PROJECT_DIR)/constraints/fec_decoder_shift.sdc
+                     $(PROJECT_DIR)/flow/modes.tcl $(SHIFT_SDC)
 	$(STOCK_FLOW) do-4_1_cts do-4_cts
 
 $(STAGES)/5_route.odb: $(STAGES)/4_cts.odb
@@ -153,9 +178,9 @@ $(STAGES)/6_final.gds: $(STAGES)/6_final.def
 # both the fast view takes the slow clock-to-output, and from the
 # hand-off SDC without set_driving_cell, which the model would count
 # into every arc. The shifter path table is the last view.
-VIEWS_DIR    ?= $(PROJECT_DIR)/build/views
+VIEWS_DIR    ?= $(PROJECT_DIR)/build/views$(GRADE_SUFFIX)
 VIEW_WORK    ?= $(patsubst %/,%,$(VIEWS_DIR))_work
-VIEW_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/fec_decoder/parasitics
+VIEW_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(SIGNOFF_NAME)/parasitics
 VIEW_MODES    = func shift
 VIEW_CORNERS  = SS FF
 VIEW_SCRIPTS  = $(foreach script,views view_constraints view_timing,$(PROJECT_DIR)/flow/$(script).tcl) \
@@ -180,7 +205,7 @@ VIEW_SESSION = $(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1).tcl RUN_LOG
 
 # Hand-off SDC of mode $(1), and its copy for the timing views
 VIEW_CONSTRAINTS = $(call VIEW_SESSION,view_constraints,7_views_$(1)_sdc, \
-                   VIEW_SOURCE_SDC=$(PROJECT_DIR)/constraints/fec_decoder_$(1).sdc \
+                   VIEW_SOURCE_SDC=$(MODE_SDC_$(1)) \
                    VIEW_HANDOFF_SDC=$(VIEWS_DIR)/fec_decoder_$(1).sdc \
                    VIEW_SPEFS='slow $(VIEWS_DIR)/fec_decoder_SS.spef fast $(VIEWS_DIR)/fec_decoder_FF.spef') && \
                    sed '/^ *set_driving_cell/d' $(VIEWS_DIR)/fec_decoder_$(1).sdc > $(VIEW_WORK)/fec_decoder_$(1)_undriven.sdc
@@ -199,7 +224,7 @@ SHIFTER_TSV  = $(VIEWS_DIR)/fec_decoder_shifter_paths.tsv
 .PHONY: views
 views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(VIEW_SCRIPTS) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef) \
-       $(foreach mode,$(VIEW_MODES),$(PROJECT_DIR)/constraints/fec_decoder_$(mode).sdc)
+       $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode)))
 	rm -rf $(VIEW_WORK) && mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_SPEF_DIR)/$(corner).spef $(VIEWS_DIR)/fec_decoder_$(corner).spef;)
 	$(call VIEW_SESSION,views,7_views_abstract,CORNERS=slow)
@@ -222,7 +247,7 @@ views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(VIEW_SCRIPTS) \
 # sign-off run wrote them, and routes again. The layout is merged as the
 # stock flow merges 6_final.def, from a DEF in the same folder, because
 # the technology file finds its LEF files from there.
-ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/fec_decoder/parasitics
+ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(SIGNOFF_NAME)/parasitics
 ECO_GDS_CELLS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: eco
@@ -243,7 +268,7 @@ $(STAGES)/7_eco.gds: $(STAGES)/7_eco.def $(STAGES)/6_final.gds
 .PHONY: check-floorplan equiv
 check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
-	    --config $(PROJECT_DIR)/flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+	    --config $(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
 
 equiv: $(EQUIV_DIR)/equiv.pass
 

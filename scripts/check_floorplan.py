@@ -45,6 +45,17 @@ BAND_STAGES = [
     ("stage 2", "south", "wp_out_*", ["u_write_passthrough.wp_out_*", "u_write_passthrough.u_south_gate.*"]),
 ]
 
+# Syndrome band of the 1.2 GHz grade. It spans the lane array from the
+# keep-out of the channel buffers to that of the estimate column and is
+# centred on the core's mid-height, and it holds every syndrome
+# register.
+SYNDROME_REGION    = "syndrome_band"
+SYNDROME_REGISTERS = "g_row*.u_syndrome_row.syndrome*"
+SYNDROME_COUNT     = 576
+BAND_WEST_MACROS   = "*u_chan_buf*"
+BAND_EAST_MACROS   = "*u_est_rf*"
+ROW_HEIGHT         = 0.27
+
 # Pins face the logic that uses them. MY (DEF FN) turns the west pin
 # edge of the views east.
 MACRO_ORIENTS = [
@@ -132,7 +143,8 @@ def number(word):
 
 
 def read_def(path, lef):
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": {}}
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": {},
+              "regions": {}, "groups": {}}
     section = None
     ended = False
     for statement in def_statements(path):
@@ -146,13 +158,13 @@ def read_def(path, lef):
                 raise ParseError(f"END {statement[1]} inside {section}")
             section = None
             continue
-        if section is None and head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        if section is None and head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
             section = head
             continue
-        if section in ("VIAS", "BLOCKAGES", "REGIONS", "GROUPS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS"):
+        if section in ("VIAS", "BLOCKAGES", "NONDEFAULTRULES", "PROPERTYDEFINITIONS"):
             continue
         if section is None:
-            if head in ("VIAS", "BLOCKAGES", "REGIONS", "GROUPS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS"):
+            if head in ("VIAS", "BLOCKAGES", "NONDEFAULTRULES", "PROPERTYDEFINITIONS"):
                 section = head
             elif head == "UNITS":
                 design["units"] = number(statement[3])
@@ -201,6 +213,25 @@ def read_def(path, lef):
             for routed, layer in zip(statement, statement[1:]):
                 if routed in ("ROUTED", "FIXED", "COVER", "NEW") and layer in POWER_LAYERS:
                     design.setdefault("signal_on_power", []).append(name)
+        elif section == "REGIONS":
+            boxes = []
+            index = 2
+            while index + 3 < len(statement) and statement[index] == "(":
+                if statement[index + 3] != ")" or statement[index + 4] != "(" or statement[index + 7] != ")":
+                    raise ParseError(f"region {name} is not understood")
+                boxes.append(tuple(number(statement[index + k]) for k in (1, 2, 5, 6)))
+                index += 8
+            design["regions"][name] = boxes
+        elif section == "GROUPS":
+            members = []
+            region = None
+            index = 2
+            while index < len(statement) and statement[index] != "+":
+                members.append(statement[index])
+                index += 1
+            if index + 2 < len(statement) and statement[index + 1] == "REGION":
+                region = statement[index + 2]
+            design["groups"][name] = {"members": members, "region": region}
         elif section == "SPECIALNETS":
             layers = {layer for word, layer in zip(statement, statement[1:])
                       if word in ("ROUTED", "FIXED", "COVER", "NEW")}
@@ -391,6 +422,65 @@ def check_band(design, lef):
     return failures, depths
 
 
+def check_syndrome_band(design, lef, settings):
+    failures = []
+    units = design["units"]
+    boxes = design["regions"].get(SYNDROME_REGION, [])
+    if len(boxes) != 1:
+        return [f"region {SYNDROME_REGION} has {len(boxes)} boxes, not 1"], None
+    left, bottom, right, top = boxes[0]
+    keep_out = float(settings.get("MACRO_ROWS_HALO_X", "nan")) * units
+
+    def macro_edges(pattern):
+        edges = []
+        for name, component in design["components"].items():
+            master = lef.get(component["master"])
+            if master and master["block"] and fnmatch.fnmatchcase(name, pattern) and component["at"]:
+                width = master["size"][0] * units
+                edges.append((component["at"][0], component["at"][0] + width))
+        return edges
+
+    west = macro_edges(BAND_WEST_MACROS)
+    east = macro_edges(BAND_EAST_MACROS)
+    if not west or not east:
+        return [f"no macros to bound the {SYNDROME_REGION} region"], None
+    if abs(left - (max(edge[1] for edge in west) + keep_out)) > 1 or \
+       abs(right - (min(edge[0] for edge in east) - keep_out)) > 1:
+        failures.append(f"{SYNDROME_REGION} spans x {left / units:.3f} to {right / units:.3f} um, "
+                        f"not the lane array between the macros' keep-outs")
+    rows = [row[1] for row in design["rows"]] + [row[3] for row in design["rows"]]
+    middle = (min(rows) + max(rows)) / 2
+    if abs((bottom + top) / 2 - middle) > ROW_HEIGHT * units:
+        failures.append(f"{SYNDROME_REGION} is centred at y {(bottom + top) / 2 / units:.3f} um, "
+                        f"not at the core's mid-height {middle / units:.3f} um")
+
+    group = design["groups"].get(SYNDROME_REGION)
+    if group is None or group["region"] != SYNDROME_REGION:
+        return failures + [f"no group placed in {SYNDROME_REGION}"], None
+    members = set(group["members"])
+    registers = [name for name in design["components"]
+                 if fnmatch.fnmatchcase(name.replace("\\", ""), SYNDROME_REGISTERS)]
+    if len(registers) != SYNDROME_COUNT:
+        failures.append(f"{len(registers)} syndrome registers, not {SYNDROME_COUNT}")
+    outside_group = [name for name in registers if name not in members]
+    if outside_group:
+        failures.append(f"{len(outside_group)} syndrome registers are not in the band's group, "
+                        f"such as {outside_group[0]}")
+    outside = []
+    for name in sorted(members):
+        component = design["components"].get(name)
+        if component is None or component["at"] is None:
+            failures.append(f"band cell {name} is not placed")
+            continue
+        width, height = (size * units for size in lef.get(component["master"], {}).get("size", (0, 0)))
+        x, y = component["at"]
+        if x < left or y < bottom or x + width > right or y + height > top:
+            outside.append(name)
+    if outside:
+        failures.append(f"{len(outside)} band cells lie outside {SYNDROME_REGION}, such as {outside[0]}")
+    return failures, (left / units, bottom / units, right / units, top / units, len(members))
+
+
 def check_scan(design, lef):
     failures = []
     lengths = []
@@ -488,12 +578,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append")
+    parser.add_argument("--syndrome-band", action="store_true")
     parser.add_argument("--platform", required=True)
     arguments = parser.parse_args()
 
     try:
-        settings = read_config(arguments.config)
+        settings = {}
+        for path in arguments.config:
+            settings.update(read_config(path))
         lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
         lefs += sorted(glob.glob(os.path.join(arguments.platform, "lef", "fake*.lef")))
         lef = read_lef(lefs)
@@ -506,6 +599,10 @@ def main():
         return 2
 
     failures, figures = check(design, cells, lef, settings)
+    band = None
+    if arguments.syndrome_band:
+        band_failures, band = check_syndrome_band(design, lef, settings)
+        failures.extend(band_failures)
     print(f"outline {figures['die'][0]:.2f} x {figures['die'][1]:.2f} um ({figures['aspect']:.4f}), "
           f"cells {figures['cell_area']:.1f} um2, macros {figures['macro_area']:.1f} um2, "
           f"core {figures['core_area']:.1f} um2, starting utilization {100 * figures['utilization']:.2f}%")
@@ -514,6 +611,9 @@ def main():
               f"flip-flops, {sum(figures['chains'])} in all")
     for stage, (edge, depth) in sorted(figures["band"].items()):
         print(f"pass-through {stage} within {depth:.2f} um of the {edge} edge")
+    if band:
+        print(f"syndrome band x {band[0]:.3f} to {band[2]:.3f} um, y {band[1]:.3f} to {band[3]:.3f} um, "
+              f"{band[4]} cells inside")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"{'FAIL' if failures else 'PASS'} floorplan and scan: {len(failures)} faults")

@@ -233,7 +233,7 @@ if {[info exists ::env(TCLLIBPATH)]} {
 if {[catch {package require json} message]} {
     fail "no JSON reader: $message"
 }
-set report_file [need_file [file join $::env(CHECK_SIGNOFF_DIR) $design report.json]]
+set report_file [need_file [file join $::env(CHECK_SIGNOFF_DIR) report.json]]
 set channel [open $report_file]
 if {[catch {json::json2dict [read $channel]} report]} {
     fail "[file tail $report_file] not read: $report"
