@@ -65,6 +65,19 @@ $(LAYOUT_SESSION) $(PROJECT_DIR)/scripts/shifter_report.tcl > shifter_report.log
 endef
 
 # ------------------------------------------------------------------
+# Syndrome loop slack of LOOP_SOURCE into LOOP_TSV
+# ------------------------------------------------------------------
+define LOOP_RECIPE
+rm -rf $(LOOP_WORK) && mkdir -p $(LOOP_WORK)
+@cd $(LOOP_WORK) && TMPDIR=/tmp LOOP_LEFS="$(KIT_LEFS)" LOOP_LIBS="$(KIT_LIBS_SS)" \
+LOOP_SOURCE=$(abspath $(LOOP_SOURCE)) LOOP_SDC=$(abspath $(LOOP_SDC)) LOOP_TSV=$(abspath $(LOOP_TSV)) \
+LOOP_RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl $(if $(LOOP_SPEF),LOOP_SPEF=$(abspath $(LOOP_SPEF))) \
+$(LAYOUT_SESSION) $(PROJECT_DIR)/scripts/loop_slack.tcl > loop_slack.log 2>&1 || \
+{ grep -v '^\[WARNING' loop_slack.log | tail -5; exit 1; }
+@grep '^loop:' $(LOOP_WORK)/loop_slack.log
+endef
+
+# ------------------------------------------------------------------
 # Check of the views in VIEWS_DIR against the sign-off run in SIGNOFF_DIR
 # ------------------------------------------------------------------
 # One session for the abstract and one for each mode and corner. A
