@@ -122,12 +122,13 @@ check-views:
 # ------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------
-# doc/images/layout.png is generated here from the routed DEF and is
-# never edited by hand
+# doc/images/layout.png, and layout_1g2.png of the 1.2 GHz grade, are
+# generated here from the routed DEF and are never edited by hand
 PICTURE_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE     = doc/images/layout$(GRADE_SUFFIX).png
 
 picture: $(FINAL_DEF)
-	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) --out doc/images/layout.png \
+	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) --out $(PICTURE) \
 	    --lef $(foreach vt,R L SL,$(PICTURE_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64,$(PICTURE_LEF)/$(macro).lef)
 

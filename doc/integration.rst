@@ -182,15 +182,39 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are
 the full core height, and the chip's grid joins them on M9. M8 and M9
 carry nothing but the block's grid.
 
+Sign-off's power of the workload run at TT is 86.1 mW (run 011). The
+table below gives its parts as sign-off's power report lists them. The
+macros' part has two shares: what their Liberty views give at the
+workload's activity, and the specification's estimate for each instance
+(6 mW per 256x256, 3 mW per 64x256, 2 mW per 128x64 and 1.5 mW per
+64x64), which sign-off adds to it.
+
+=============================================  ========
+Part                                           Power
+=============================================  ========
+SRAM macros, from their Liberty views          39.5 mW
+SRAM macros, the specification's estimates     26.5 mW
+Clock network                                   4.1 mW
+Sequential cells                                8.5 mW
+Combinational cells                             7.6 mW
+Total                                          86.1 mW
+=============================================  ========
+
+Leakage is 1.2 mW of the total, almost all of it in the macros' views.
+The logic takes 20.1 mW and the macros 66.0 mW. The macros' views are
+typical-only models of no real memory, so both macro shares, and with
+them the total and the drop, are estimates.
+
 The specification gives the block 3% of the supply as its static drop on
 each rail. Sign-off measured 1.17% (8.2 mV at 0.70 V) in run 011, from
-the block's M9 pins with the power of the workload run, 86.1 mW at TT.
-The chip's own drop from its bumps to those pins adds to the block's. To
-stay within the block's 3%, the chip's grid may therefore drop at most
-1.83% of the supply up to the M9 pins, or the chip's budget must account
-for the sum of both. The 26.5 mW of SRAM power in that analysis is the
-specification's estimate, because the macros have no power views of
-their own.
+the block's M9 pins, with both macro shares drawn at the macros. The
+chip's own drop from its bumps to those pins adds to the block's. To stay
+within the block's 3%, the chip's grid may therefore drop at most 1.83% of
+the supply up to the M9 pins, or the chip's budget must account for the
+sum of both. An integrator should budget the block's supply at 86.1 mW
+until the memories' own power views replace both shares. With the
+estimates alone (26.5 mW for the macros) the block would take about
+46.6 mW, and its static drop, which follows the current, would be lower.
 
 8. SRAM views
 =============
