@@ -108,3 +108,110 @@ or check that covers it. A bench run is named by its ``test`` argument.
 |       | cycles a sector against the locked interval  |          | 12.1).                                 |                                |
 |       | of 3,456.                                    |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+2. Review of the 1.2 GHz grade
+==============================
+
+The plan of the 1.2 GHz grade (specification, section 13) was reviewed
+before its layout work, by one reviewer who had no part in it and who
+received only the requirements and the specification. The reviewer
+worked cases through the port budgets and crossings at the new period,
+the syndrome loop, clock gating, scan shift, hold at FF, power and drop,
+the SLVT share, the frozen outline with the grade's netlist and the 1.0
+build beside the grade. One trial placement of the band had been made to
+size it, and its figures were part of the plan that was read.
+
+The table below lists the findings. DR-15 to DR-17 come from an earlier
+review of the same plan on the 1.0 layout's figures, and DR-18 to DR-25
+from this one. The plan was fixed for each of them.
+
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| ID    | Failing case                                 | Severity | Fix                                    | Covered by                     |
++=======+==============================================+==========+========================================+================================+
+| DR-15 | Lane 8's decision path (cycle B) ends on its | Medium   | The loop is budgeted per lane as one   | Run 015, loop slack of the     |
+|       | delta register at -52.9 ps at 0.8333 ns, and |          | sum of 3 x (0.8333 - 0.030) = 2.41 ns, | synthesized netlist and of the |
+|       | the same register launches cycle C into row  |          | with no capture-side skew on B and C,  | placement, and the loop table  |
+|       | 1 at -52.2 ps. A clock delay of x on it      |          | and is timed on a netlist synthesized  | of the grade's sign-off run    |
+|       | gives B +x and C -x, so the sum of about     |          | at the grade's clock before layout     |                                |
+|       | -105 ps stays. The 33 ps early capture clock |          | (specification 13.5).                  |                                |
+|       | of run 011 is 30.1 ps of reconvergence       |          |                                        |                                |
+|       | credit and 3.4 ps of real skew.              |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-16 | Lanes whose backward nets are already short  | Medium   | At least 41 ps on C and 80 ps on B     | Run 015 (SLVT share of the     |
+|       | still fail cycle C (row 2 lane 1 at -40.7 ps |          | come from synthesis at the grade's     | synthesized and placed         |
+|       | with 99 um of net, row 1 lane 6 at -37.5 ps  |          | clock and SLVT cells, counted on the   | netlists), the shifter and     |
+|       | with 97 um), and the worst path (row 2, lane |          | placed grade netlist against the 28%   | loop tables of the grade's     |
+|       | 13, -75.9 ps) has 15.0 ps of net delay. The  |          | limit (specification 13.5 and 13.8).   | routed run                     |
+|       | band is a wire measure only.                 |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-17 | pass_limit loads on the edge after the       | Low      | The grade's SDC bounds the clk and     | Run 014 (crossings meet 0.8333 |
+|       | synchronised acknowledge, 1.667 ns after the |          | cfg_clk crossings at 0.8333 ns, and    | ns, the closest by 164 ps) and |
+|       | first stage samples it at 0.8333 ns. A held  |          | the rule reads at most one receiving   | the grade's sign-off run       |
+|       | value that takes the full 1.0 ns bound then  |          | period (specification 8.4 and 13.4).   |                                |
+|       | settles 0.8 of a receiving cycle before      |          |                                        |                                |
+|       | capture, not one cycle. count_select into    |          |                                        |                                |
+|       | count_value is the same case.                |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-18 | At the trial placement cycle A leaves +8.4   | High     | A is named the tightest cycle at       | Loop slack after the clock     |
+|       | ps, less than B (+31.4) and C (+30.3), but   |          | placement. Skew on the candidate       | tree and on the routed grade,  |
+|       | the plan named B as the cycle with the least |          | registers may move slack either way    | in the grade's run records     |
+|       | margin. A tree skew of 10 ps between band    |          | between A and B, bounded by the other  |                                |
+|       | and lanes, or 5% derate on 84 ps of unshared |          | cycle's margin with the tree built.    |                                |
+|       | clock path, fails A, and the only skew rule  |          | The loop is judged again at the clock- |                                |
+|       | that touched A took slack from it.           |          | tree stage before routing              |                                |
+|       |                                              |          | (specification 13.5).                  |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-19 | The plan let a port register stand 41.7 ps   | Medium   | The inside budgets are given less 30   | Port skew of the grade's sign- |
+|       | (5% of the period) from the mean arrival.    |          | ps of port skew, with the 5% derate on | off run (clocks check)         |
+|       | The tree target of section 10.2 is 30 ps. A  |          | the register's own clock path noted    |                                |
+|       | register 35 ps away passes the plan and      |          | (specification 13.3).                  |                                |
+|       | misses the target, and takes 5 to 12 ps from |          |                                        |                                |
+|       | the inside budgets.                          |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-20 | The plan said every input goes to a register | Medium   | Sections 11.2 and 13.3 name the three  | Input setup of the grade's     |
+|       | at its pin. rx_valid enters the accept term, |          | inputs and what their budgets hold. If | sign-off run                   |
+|       | m_axis_tready the drain's load term, and     |          | one cannot close, the RTL change that  |                                |
+|       | wp_in_valid the stage-1 gate enable. The rx  |          | would close it is named and listed,    |                                |
+|       | pins sit between the channel buffers, whose  |          | and the RTL stays frozen.              |                                |
+|       | keep-outs fill the gap, so the first rows    |          |                                        |                                |
+|       | are about 38 um away.                        |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-21 | The band ran from keep-out to keep-out, so   | Medium   | The band keeps a 5.4 um channel clear  | Floorplan check with the band  |
+|       | at mid-height it took the rows in front of   |          | inside each keep-out and is given in   | option, which fails on a       |
+|       | the channel-buffer and estimate-column pins, |          | die coordinates, x 42.97 to 92.32 um   | layout without the band (run   |
+|       | where the packer, the macros' port logic and |          | (specification 13.7).                  | 015), and hold of the grade's  |
+|       | their hold buffers stand. Its x range, given |          |                                        | sign-off run                   |
+|       | without its coordinate frame, matched no     |          |                                        |                                |
+|       | edge in core coordinates.                    |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-22 | The plan scaled the logic and the macros'    | Medium   | Sign-off adds the locked estimates     | IR drop of the grade's sign-   |
+|       | Liberty power with the clock but kept the    |          | unchanged. The record scales the drop  | off run and its scaled figure  |
+|       | SRAM estimates at 26.5 mW. At the same       |          | by hand for the 5.3 mW more, and both  | in the run record              |
+|       | accesses per cycle they would be 31.8 mW at  |          | figures must stay within 3%            |                                |
+|       | 1.2 GHz, 20% more current in the sector      |          | (specification 13.9).                  |                                |
+|       | buffers' corner.                             |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-23 | The plan gave three disagreeing sets of      | Low      | The plan quotes run 014 for the routed | Run 014 record                 |
+|       | figures for the loop on the 1.0 layout at    |          | figures and labels the placement       |                                |
+|       | 0.8333 ns, and its 41 ps and 80 ps targets   |          | figures (specification 13.5).          |                                |
+|       | followed from none of them.                  |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-24 | At 0.8333 ns a settings phase towards clk    | Low      | Section 13.4 gives 51 cycles and 13    | Not run at 0.8333 ns. Bench    |
+|       | takes 3.33 ns, so the core copy holds a new  |          | cycles of margin under the interface   | run test=registers checks the  |
+|       | CONTROL value within 51 cycles of reg_ack,   |          | manual's 64.                           | 64-cycle bound at 1.0 ns only  |
+|       | not the 44 that section 8.4 derives at 1.0   |          |                                        |                                |
+|       | GHz. A check written from section 8.4 would  |          |                                        |                                |
+|       | expect 44.                                   |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-25 | The SLVT share had no stated denominator.    | Low      | The share is over all standard cells   | SLVT check on the placed and   |
+|       | Counting tap and fill cells would let 280    |          | other than fill, tap and decap cells,  | final grade netlists           |
+|       | more SLVT cells pass for every 1,000         |          | as the SLVT check counts it            |                                |
+|       | counted.                                     |          | (specification 13.8).                  |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+The reviewer found that the port budget arithmetic, the loop sum, the
+crossings' settling in both directions, the sector interval, the outline
+and macro areas, the band's fit beside the lanes in area, the SLVT share
+of the synthesized netlist and the separation of the 1.0 build held.
+Clock gating, scan shift and hold at FF were found unchanged in kind by
+the grade, without figures in the plan to test them.

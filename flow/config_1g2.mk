@@ -13,7 +13,9 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Placement
 # ------------------------------------------------------------------
 # The syndrome rows join the pass-through stages as a fenced band
-# through the middle of the lanes, clear of the macros' keep-out
+# through the middle of the lanes. It keeps 5.4 um clear in front of the
+# channel-buffer and estimate-column pins, beyond their keep-outs.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place_regions.tcl
-export SYNDROME_BAND_FILL           = 0.50
+export SYNDROME_BAND_FILL           = 0.55
 export SYNDROME_BAND_KEEP_OUT       = $(MACRO_ROWS_HALO_X)
+export SYNDROME_BAND_CHANNEL        = 5.4

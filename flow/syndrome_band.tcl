@@ -6,13 +6,15 @@
 # ------------------------------------------------------------------
 # Band size
 # ------------------------------------------------------------------
-# The band spans the lane array from the keep-out of the channel
-# buffers to that of the estimate column, centred on the core's
-# mid-height. Its height follows from the cells of the three rows at
-# band_fill, rounded up to whole rows, so that the repair buffers of the
-# loop, which join no group, fit beside them. scripts/check_floorplan.py
-# holds the placed rows to the band.
-set ::syndrome_band_fill $::env(SYNDROME_BAND_FILL)
+# The band spans the lane array between the keep-outs of the channel
+# buffers and of the estimate column, less a channel in front of each
+# pin edge for the packer, the macros' port logic and their hold
+# buffers. It is centred on the core's mid-height, and its height
+# follows from the cells of the three rows at band_fill, rounded up to an
+# even number of rows. scripts/check_floorplan.py holds the placed rows
+# to the band.
+set ::syndrome_band_fill    $::env(SYNDROME_BAND_FILL)
+set ::syndrome_band_channel $::env(SYNDROME_BAND_CHANNEL)
 
 # ------------------------------------------------------------------
 # Cells of the rows
@@ -93,14 +95,16 @@ proc band_macro_box {pattern} {
     return $boxes
 }
 
-set keep_out [expr {round($::env(SYNDROME_BAND_KEEP_OUT) * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set keep_out   [expr {round($::env(SYNDROME_BAND_KEEP_OUT) * $dbu)}]
+set channel    [expr {round($::syndrome_band_channel * $dbu / $site_width) * $site_width}]
 set left [$core xMin]
 foreach box [band_macro_box *u_chan_buf*] {
-    set left [expr {max($left, [$box xMax] + $keep_out)}]
+    set left [expr {max($left, [$box xMax] + $keep_out + $channel)}]
 }
 set right [$core xMax]
 foreach box [band_macro_box *u_est_rf*] {
-    set right [expr {min($right, [$box xMin] - $keep_out)}]
+    set right [expr {min($right, [$box xMin] - $keep_out - $channel)}]
 }
 
 set area 0.0

@@ -45,10 +45,10 @@ BAND_STAGES = [
     ("stage 2", "south", "wp_out_*", ["u_write_passthrough.wp_out_*", "u_write_passthrough.u_south_gate.*"]),
 ]
 
-# Syndrome band of the 1.2 GHz grade. It spans the lane array from the
-# keep-out of the channel buffers to that of the estimate column and is
-# centred on the core's mid-height, and it holds every syndrome
-# register.
+# Syndrome band of the 1.2 GHz grade. It spans the lane array between
+# the keep-outs of the channel buffers and of the estimate column, less
+# the pin channel of SYNDROME_BAND_CHANNEL on each side, is centred on
+# the core's mid-height, and holds every syndrome register.
 SYNDROME_REGION    = "syndrome_band"
 SYNDROME_REGISTERS = "g_row*.u_syndrome_row.syndrome*"
 SYNDROME_COUNT     = 576
@@ -430,6 +430,7 @@ def check_syndrome_band(design, lef, settings):
         return [f"region {SYNDROME_REGION} has {len(boxes)} boxes, not 1"], None
     left, bottom, right, top = boxes[0]
     keep_out = float(settings.get("MACRO_ROWS_HALO_X", "nan")) * units
+    keep_out += float(settings.get("SYNDROME_BAND_CHANNEL", "nan")) * units
 
     def macro_edges(pattern):
         edges = []
@@ -447,7 +448,7 @@ def check_syndrome_band(design, lef, settings):
     if abs(left - (max(edge[1] for edge in west) + keep_out)) > 1 or \
        abs(right - (min(edge[0] for edge in east) - keep_out)) > 1:
         failures.append(f"{SYNDROME_REGION} spans x {left / units:.3f} to {right / units:.3f} um, "
-                        f"not the lane array between the macros' keep-outs")
+                        f"not the lane array between the macros' keep-outs and pin channels")
     rows = [row[1] for row in design["rows"]] + [row[3] for row in design["rows"]]
     middle = (min(rows) + max(rows)) / 2
     if abs((bottom + top) / 2 - middle) > ROW_HEIGHT * units:
