@@ -21,8 +21,9 @@ all: final
 include tools/tools.mk
 include flow/flow.mk
 
-FINAL_DEF     = $(STAGES)/6_final.def
-FINAL_NETLIST = $(STAGES)/6_final.v
+FINAL_DEF     = $(STAGES)/$(FINAL_STAGE).def
+FINAL_NETLIST = $(STAGES)/$(FINAL_STAGE).v
+FINAL_GDS     = $(STAGES)/$(FINAL_STAGE).gds
 
 # ------------------------------------------------------------------
 # Model and cases
@@ -54,7 +55,12 @@ slvt: $(PLACED_DEF)
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-test: model function place check-floorplan equiv early xcheck slvt
+test: model function place check-floorplan equiv early xcheck slvt test-grade
+
+# The 1.2 GHz grade through global placement, in its own folders
+.PHONY: test-grade
+test-grade:
+	$(MAKE) place check-floorplan equiv early slvt GRADE=1g2
 
 # ------------------------------------------------------------------
 # Sign-off of the routed block and the own checks
@@ -68,7 +74,7 @@ own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	    --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
 
 # The views take the sign-off run's parasitics, so they follow it
-signoff: final $(FINAL_NETLIST)
+signoff: final $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	signoff run $(CONFIG)
 	$(MAKE) views
 	$(MAKE) own-checks

@@ -142,8 +142,11 @@ it there, not against its source.
 ===============
 
 Each interface leaves the chip the share of the cycle below, in both
-directions, counted from the clock at the block's port registers. Every
-port of the block has a register at its pin. The sign-off constraints
+directions, counted from the clock at the block's port registers. The
+budgets are the same in both grades, since they are the neighbours'
+delays. Every output comes from a register, and every input goes to one
+except ``rx_valid``, ``m_axis_tready`` and ``wp_in_valid``, which enter a
+few gates first (specification, section 11.2). The sign-off constraints
 assume a ``BUFx2`` driver and a load of 5 fF at each port. The Liberty
 views carry no driver.
 

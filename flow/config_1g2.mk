@@ -19,3 +19,13 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place_regions.tcl
 export SYNDROME_BAND_FILL           = 0.55
 export SYNDROME_BAND_KEEP_OUT       = $(MACRO_ROWS_HALO_X)
 export SYNDROME_BAND_CHANNEL        = 5.4
+
+# ------------------------------------------------------------------
+# ECO round
+# ------------------------------------------------------------------
+# The round mends the scan-enable net, whose routed slew exceeds the
+# limit that sign-off checks under case analysis, and repairs hold only
+# where it fails. With the flow's 10 ps margin it put 517 hold buffers
+# on 9 endpoints at +7.7 ps and lost 28 ps of setup (run 016).
+export ECO_HOLD_MARGIN = 0
+

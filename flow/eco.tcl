@@ -15,16 +15,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------
-# Sign-off's own SPEF of each corner where a sign-off run of this
-# database left them, else a fresh extraction for both. A SPEF older
-# than the database belongs to another layout.
+# Sign-off's own SPEF of each corner where ECO_SPEF_DIR names the
+# folder of a sign-off run of this database, else a fresh extraction for
+# both. A SPEF older than the database belongs to another layout.
 proc current {file} {
     return [expr {[file exists $file] && [file mtime $file] >= [file mtime $::env(RESULTS_DIR)/6_final.odb]}]
 }
 
 proc read_parasitics {} {
     set folder $::env(ECO_SPEF_DIR)
-    if {[current $folder/SS.spef] && [current $folder/FF.spef]} {
+    if {$folder ne "" && [current $folder/SS.spef] && [current $folder/FF.spef]} {
         read_spef -corner slow $folder/SS.spef
         read_spef -corner fast $folder/FF.spef
         puts "ECO: parasitics from $folder"
@@ -54,7 +54,11 @@ functional_mode
 puts [format "ECO before: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew and %d load misses" \
           $setup $hold $shift_hold $slews $loads]
 
+# The round's own hold margin, where a grade sets one
 set margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set margin $::env(ECO_HOLD_MARGIN)
+}
 if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $slews == 0 && $loads == 0} {
     puts "ECO: nothing to repair"
 } else {

@@ -11,13 +11,19 @@ PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # 1g0 is the 1.0 GHz layout of release 1.0 and 1g2 the 1.2 GHz grade.
 # Each grade has its own functional SDC, build folders and sign-off
 # configuration.
+# The grade's routed database ends with an ECO round, which extracts
+# its parasitics afresh so that a clean build repeats it without a
+# sign-off run ahead of it.
 GRADE ?= 1g0
 ifeq ($(GRADE),1g0)
 GRADE_SUFFIX :=
 FUNC_SDC     := $(PROJECT_DIR)/constraints/fec_decoder_func.sdc
+FINAL_STAGE  := 6_final
 else ifeq ($(GRADE),1g2)
 GRADE_SUFFIX := _1g2
 FUNC_SDC     := $(PROJECT_DIR)/constraints/fec_decoder_func_1g2.sdc
+FINAL_STAGE  := 7_eco
+ECO_SPEF_DIR :=
 GRADE_SETTINGS = $(PROJECT_DIR)/flow/config_1g2.mk
 GRADE_PLACE_SCRIPTS = $(PROJECT_DIR)/flow/place_regions.tcl $(PROJECT_DIR)/flow/syndrome_band.tcl
 FLOORPLAN_CHECK_ARGS = --config $(GRADE_SETTINGS) --syndrome-band
@@ -200,7 +206,7 @@ KIT_LIBS_FF = $(call FLOW_PRINT,FAST_LIB_FILES)
 
 # One session on the routed database: script, log name and settings
 VIEW_SESSION = $(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
-               LOG_DIR=$(VIEW_WORK) VIEWS_DIR=$(VIEWS_DIR) $(3) > /dev/null 2>&1 || \
+               LOG_DIR=$(VIEW_WORK) VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(FINAL_STAGE) $(3) > /dev/null 2>&1 || \
                { tail -20 $(VIEW_WORK)/$(2).log; exit 1; }
 
 # Hand-off SDC of mode $(1), and its copy for the timing views
@@ -222,7 +228,7 @@ SHIFTER_SDC  = $(VIEWS_DIR)/fec_decoder_func.sdc
 SHIFTER_TSV  = $(VIEWS_DIR)/fec_decoder_shifter_paths.tsv
 
 .PHONY: views
-views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(VIEW_SCRIPTS) \
+views: $(STAGES)/$(FINAL_STAGE).def $(STAGES)/$(FINAL_STAGE).gds $(VIEW_SCRIPTS) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef) \
        $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode)))
 	rm -rf $(VIEW_WORK) && mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
@@ -234,9 +240,9 @@ views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(VIEW_SCRIPTS) \
 	$(call VIEW_TIMING,func,FF,fast)
 	$(call VIEW_TIMING,shift,SS,slow)
 	$(call VIEW_TIMING,shift,FF,fast)
-	cp $(STAGES)/6_final.gds $(VIEWS_DIR)/fec_decoder.gds
-	cp $(STAGES)/6_final.def $(VIEWS_DIR)/fec_decoder.def
-	cp $(STAGES)/6_final.v $(VIEWS_DIR)/fec_decoder.v
+	cp $(STAGES)/$(FINAL_STAGE).gds $(VIEWS_DIR)/fec_decoder.gds
+	cp $(STAGES)/$(FINAL_STAGE).def $(VIEWS_DIR)/fec_decoder.def
+	cp $(STAGES)/$(FINAL_STAGE).v $(VIEWS_DIR)/fec_decoder.v
 	$(SHIFTER_RECIPE)
 	ls -l $(VIEW_FILES)
 
@@ -248,13 +254,17 @@ views: $(STAGES)/6_final.def $(STAGES)/6_final.gds $(VIEW_SCRIPTS) \
 # stock flow merges 6_final.def, from a DEF in the same folder, because
 # the technology file finds its LEF files from there.
 ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(SIGNOFF_NAME)/parasitics
+ECO_SOURCES   = $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/modes.tcl $(FLOW_SETTINGS)
 ECO_GDS_CELLS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: eco
 eco: $(STAGES)/7_eco.gds
 
-$(STAGES)/7_eco.def: $(STAGES)/6_final.def $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/modes.tcl
+$(STAGES)/7_eco.def: $(STAGES)/6_final.def $(ECO_SOURCES)
 	$(STOCK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+
+# The round writes its database and netlist beside the DEF
+$(STAGES)/7_eco.odb $(STAGES)/7_eco.v: $(STAGES)/7_eco.def
 
 $(STAGES)/7_eco.gds: $(STAGES)/7_eco.def $(STAGES)/6_final.gds
 	cd $(PROJECT_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fec_decoder \

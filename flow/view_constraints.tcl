@@ -5,7 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 dict for {corner spef} $::env(VIEW_SPEFS) {
     read_spef -corner $corner $spef
 }

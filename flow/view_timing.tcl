@@ -5,7 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 read_spef $::env(VIEW_SPEF)
 
 # The hand-off SDC without its set_driving_cell lines, because the

@@ -8,14 +8,16 @@ design   = "design.json"
 patience = 3
 
 # The grade's own layout. The first run of the grade timed the 1.0 GHz
-# layout by giving -D layout=build/flow.
+# layout by giving -D layout=build/flow -D stage=6_final.
 [vars]
 layout = "build/flow_1g2"
+stage  = "7_eco"
 
+# The grade's layout ends with an ECO round on the routed database
 [files]
 synth = "$layout/synth/fec_decoder.v"
-def   = "$layout/results/asap7/fec_decoder/base/6_final.def"
-gds   = "$layout/results/asap7/fec_decoder/base/6_final.gds"
+def   = "$layout/results/asap7/fec_decoder/base/$stage.def"
+gds   = "$layout/results/asap7/fec_decoder/base/$stage.gds"
 
 # ------------------------------------------------------------------
 # Modes
