@@ -12,7 +12,7 @@ THREADS = 12
 PYTHON  ?= python3
 
 # Each grade keeps its reset and scan simulations apart
-CHECKS_DIR = $(abspath $(BUILD))/checks$(GRADE_SUFFIX)
+CHECKS_DIR = $(abspath $(BUILD))/checks$(if $(filter 1g2,$(GRADE)),_1g2)
 
 .PHONY: all test model cases bench function early slvt own-checks signoff shifter-report views picture clean
 
