@@ -13,9 +13,9 @@ and corners that the run timed, in ps. Area is the
 standard-cell area without fill, in um2. A record of each run stands beside
 this table under its number.
 
-===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  =====================================
+===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================
 Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  Area   Outcome
-===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  =====================================
+===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================
 001  1g0    3145f60  Synthesis           +4      0        .      .         .    5,879  45,776 cells, outline computed
 002  1g0    ca5fd46  GDS, sign-off       +48.1   0        -33.9  0         0    7,083  SIGNOFF FAIL, 17 checks passed
 003  1g0    e608472  GDS, sign-off       +51.9   0        +9.7   0         0    7,102  SIGNOFF FAIL on record only
@@ -29,4 +29,8 @@ Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  
 012  1g0    5952b4b  Clean make signoff  +72.7   0        +9.1   0         0    7,228  Release 1.0, PASS, 29 checks
 013  1g0    5952b4b  GDS, other threads  .       .        .      .         .    7,228  4 and 8 threads, DEF equals 011
 014  1g2    cf8bfa6  Sign-off timing     -94.0   -35,855  +9.1   .         .    7,228  1.0 layout at 0.8333 ns, 1,019 misses
-===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  =====================================
+015  1g2    29bf9ce  Global placement    .       .        .      .         .    6,185  Loop at least +22.7 ps, band
+016  1g2    29bf9ce  GDS, sign-off       +27.3   0        +7.8   0         0    .      Slack passes, scan_en slew fails
+017  1g2    80a3bbe  ECO, sign-off       +29.3   0        +7.8   0         0    7,382  SIGNOFF FAIL, power workload not found
+018  1g2    80a3bbe  ECO, sign-off       +29.3   0        +7.8   0         0    7,382  SIGNOFF PASS, 28 checks, recorded
+===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================

@@ -14,3 +14,18 @@ fec_decoder,setup_slack_ns,0.072662
 fec_decoder,synth_cells,45767
 fec_decoder,timed_endpoints,28910
 fec_decoder,wire_length_um,496002
+fec_decoder-1g2,bench_cycles,24755
+fec_decoder-1g2,bench_sector_cycles,3456
+fec_decoder-1g2,cell_area_um2,7382.13
+fec_decoder-1g2,core_area_um2,34867.8
+fec_decoder-1g2,die_area_um2,36506.8
+fec_decoder-1g2,excepted_endpoints,368
+fec_decoder-1g2,exceptions,20
+fec_decoder-1g2,hold_slack_ns,0.007763
+fec_decoder-1g2,max_delays_ns,1.8333
+fec_decoder-1g2,period_ns,0.8333
+fec_decoder-1g2,power_mw,98.7005
+fec_decoder-1g2,setup_slack_ns,0.029318
+fec_decoder-1g2,synth_cells,46690
+fec_decoder-1g2,timed_endpoints,28910
+fec_decoder-1g2,wire_length_um,521930

@@ -33,9 +33,10 @@ sdc  = ["constraints/fec_decoder_shift.sdc"]
 # ------------------------------------------------------------------
 # Workload at the grade's clock
 # ------------------------------------------------------------------
-# The bench runs of design.json apply the 1.0 ns period. This run
-# repeats the sustained workload at 0.8333 ns for the grade's power and
-# sector interval.
+# The bench runs of design.json apply the 1.0 ns period. The grade's
+# power comes from the sustained workload at 0.8333 ns, and the same run
+# joins the coverage and mutant checks. The bench takes the first
+# period argument that it is given.
 [[extra_bench]]
 top       = "fec_decoder_tb"
 files     = ["tb/fec_decoder_tb.sv"]
@@ -43,7 +44,7 @@ plusargs  = ["+test=workload +period_ns=0.8333"]
 timescale = "1ns/1ps"
 
 [power]
-workload = "test=workload,period_ns=0.8333"
+workload = "test=workload +period_ns=0.8333"
 
 # ------------------------------------------------------------------
 # Grade
