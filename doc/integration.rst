@@ -19,17 +19,24 @@ from north to south with a fixed latency of two cycles. Its ports,
 registers and transfer rules are given in the interface manual, and its
 design, floorplan and clocking in the specification.
 
-The measured figures in these notes come from the sign-off run of the
-recorded layout, run 011 in ``runs/``, unless a section names another run.
-Figures that rest on the SRAM macros' views are estimates (section 8).
+The block comes in two grades from the same RTL, outline, pins and macros:
+the 1.0 GHz build and a 1.2 GHz grade (``clk`` at 0.8333 ns), which is
+built with ``GRADE=1g2`` (specification, section 13). Their views have the
+same names and ports, and the chip takes the set of the grade it clocks.
+
+The measured figures in these notes come from the sign-off runs of the
+recorded layouts, run 011 for the 1.0 GHz build and run 018 for the
+1.2 GHz grade in ``runs/``, unless a section names another run. Figures
+that rest on the SRAM macros' views are estimates (section 8).
 
 2. Views
 ========
 
 ``make views`` builds the hand-off views from the routed design and writes
-them to ``build/views/``. ``make check-views`` then reads them in a fresh
-session with the kit's libraries alone and compares them with the sign-off
-run (section 9). The views are listed below.
+them to ``build/views/``, and ``make views GRADE=1g2`` writes those of the
+1.2 GHz grade to ``build/views_1g2/``. ``make check-views`` then reads them
+in a fresh session with the kit's libraries alone and compares them with
+the grade's sign-off run (section 9). The views are listed below.
 
 +-----------------------------------+----------------------------------------------------------------+
 | File                              | Content                                                        |
@@ -73,8 +80,10 @@ port budget from one register clock pin per clock, the one whose arrival
 is nearest the mean arrival at the port registers at both SS and FF.
 The pins are named in the SDCs themselves (on the layout of run 011,
 ``u_ldpc_ctrl.row_scale_backward[77]`` for ``clk`` and
-``u_config_regs.control_pass_limit[3]`` for ``cfg_clk``). The SDCs need
-no file of the project or of its sign-off tool.
+``u_config_regs.control_pass_limit[3]`` for ``cfg_clk``, and on the
+grade's layout of run 018 ``g_lane[17].u_lane.estimate_read[4]`` and
+``u_config_regs.reg_rdata[2]``). The SDCs need no file of the project or
+of its sign-off tool.
 
 3. Outline and pins
 ===================
@@ -111,7 +120,8 @@ The block has two clocks and two resets, listed below.
 =========  =================  =========  ==================================================
 Pin        Kind               Frequency  Notes
 =========  =================  =========  ==================================================
-clk        Clock              1.0 GHz    Core, pass-through, read channel and sector stream
+clk        Clock              1.0 GHz    Core, pass-through, read channel and sector stream,
+                                         1.2 GHz in the 1.2 GHz grade
 cfg_clk    Clock              250 MHz    Register port, asynchronous to clk
 rst_n      Reset, active low             Asynchronous, synchronised inside to clk
 cfg_rst_n  Reset, active low             Asynchronous, synchronised inside to cfg_clk
@@ -124,14 +134,18 @@ section 5. The pass-through is never reset.
 
 The block's clock trees start at its clock pins. The chip's clock tree
 must allow for the insertion delay below, the mean arrival at the port
-registers that sign-off measured on the layout of run 011.
+registers that sign-off measured on the layouts of run 011 and run 018.
+The spread is the largest distance of a port register's arrival from that
+mean over both modes at SS.
 
-=========  ========  ========  ==================================
-Clock      SS        FF        Spread at the port registers, SS
-=========  ========  ========  ==================================
-clk        227.6 ps  134.2 ps  8.3 ps
-cfg_clk    93.9 ps   50.9 ps   0.6 ps
-=========  ========  ========  ==================================
+=======  =========  ========  ========  ==================================
+Grade    Clock      SS        FF        Spread at the port registers, SS
+=======  =========  ========  ========  ==================================
+1.0 GHz  clk        227.6 ps  134.2 ps  8.3 ps
+1.0 GHz  cfg_clk    93.9 ps   50.9 ps   0.6 ps
+1.2 GHz  clk        232.7 ps  136.6 ps  17.5 ps
+1.2 GHz  cfg_clk    69.5 ps   38.7 ps   0.4 ps
+=======  =========  ========  ========  ==================================
 
 The register port is timed against ``cfg_clk`` as it enters the block. A
 chip that makes ``cfg_clk`` by dividing another clock must bring that
@@ -159,6 +173,11 @@ Register port             reg_*     cfg_clk                   1.60 ns
 Pass-through              wp_*      clk                       0.55 ns
 Every port in scan shift  all       clk or cfg_clk             4.0 ns
 ========================  ========  ==============  =================
+
+At 1.2 GHz the same outside budgets leave the block 0.403 ns on the read
+channel, 0.353 ns on the sector stream and 0.253 ns on the pass-through
+(specification, section 13.3). In run 018 the tightest port path is
+``wp_in_data`` into the stage-1 registers, at +29.3 ps.
 
 6. Write-path pass-through
 ==========================
@@ -219,16 +238,26 @@ until the memories' own power views replace both shares. With the
 estimates alone (26.5 mW for the macros) the block would take about
 46.6 mW, and its static drop, which follows the current, would be lower.
 
+The 1.2 GHz grade takes 98.7 mW at TT with the workload run at 0.8333 ns
+(run 018): 73.6 mW in the macros (Liberty views and estimates), 4.9 mW of
+clock network, 10.2 mW of sequential and 9.9 mW of combinational cells.
+Its static drop is 1.36% (9.5 mV). The estimates are sign-off's fixed
+figures. At the same accesses per cycle they would be 31.8 mW at 1.2 GHz,
+which would put the drop at about 1.43% by hand scaling, so the chip's
+grid may drop at most about 1.57% of the supply up to the M9 pins for the
+grade.
+
 8. SRAM views
 =============
 
 The nine macros are the kit's fakeram and fakeregfile macros. Their Liberty
 views are typical only and serve both corners, so sign-off derates their
 cell delays by 10% (0.90 early, 1.10 late) and every timing figure of a
-path through a macro is an estimate. Their power comes from the
-specification's estimates (6 mW per 256x256, 3 mW per 64x256, 2 mW per
-128x64 and 1.5 mW per 64x64), and they have no layout, so the GDS holds
-empty cells in their place. The real memories' views must replace all
+path through a macro is an estimate. Their power is what their
+Liberty views give at the workload's activity plus the specification's
+estimates (6 mW per 256x256, 3 mW per 64x256, 2 mW per 128x64 and 1.5 mW
+per 64x64), which sign-off adds to each instance (section 7), and they
+have no layout, so the GDS holds empty cells in their place. The real memories' views must replace all
 three before tape-out, and the block's timing, power and drop must then be
 checked again.
 
@@ -245,7 +274,9 @@ and corner gives worst setup within 15 ps and worst hold within 5 ps of
 sign-off's figures. The SPEF files are the sign-off run's own extraction.
 On the layout of run 011 every figure agreed within 2 ps, except setup at
 FF in functional mode, where the port paths from ``wp_in`` read 9.4 ps
-less in the layout tool's timer than in sign-off's.
+less in the layout tool's timer than in sign-off's. On the grade's layout
+of run 018 every figure agreed within 1.4 ps. ``make check-views
+GRADE=1g2`` checks the grade's views against its own sign-off run.
 
 10. Test
 ========
@@ -278,6 +309,8 @@ Target                Result
 ====================  ===============================================================
 ``make final``        Routed layout and GDS in the flow's build folder
 ``make views``        Every file of section 2 in ``build/views/``
+``GRADE=1g2``         Added to any target, the same for the 1.2 GHz grade, in
+                      ``build/flow_1g2/`` and ``build/views_1g2/``
 ``make check-views``  The view check of section 9
 ``make signoff``      All of the above from a clean checkout, the whole sign-off run
                       and the project's own checks

@@ -1,122 +1,188 @@
 .. ------------------------------------------------------------------
 .. release_notes.rst
-.. Release notes of fec_decoder 1.0
+.. Release notes of fec_decoder
 .. ------------------------------------------------------------------
 
-==============================
-fec_decoder Release 1.0 Notes
-==============================
+==========================
+fec_decoder Release Notes
+==========================
 
-1. Release
-==========
+1. Release 1.1
+==============
 
-Release 1.0 hands over ``fec_decoder``, the read-path FEC decoder of the
-archival optical-disc controller, as one flat ASAP7 macro at 1.0 GHz with
-32 flip lanes and nine SRAM macros. It holds the RTL and its testbench,
-the reference model and its cases, the constraints of both modes, the
-synthesis, floorplan, grid, scan, clock-tree and routing scripts, the
-sign-off configuration with the specification's locked limits, and the
-records of every run that decided something. ``make views`` writes the
-hand-off views (GDS, LEF, Liberty at SS and FF for both modes, netlist,
-SPEF, SDC and the shifter path table) from the routed layout, as the
-integration notes describe.
+Release 1.1 adds a 1.2 GHz grade of ``fec_decoder`` for a faster drive and
+corrects three statements of the 1.0 documents. The grade is the frozen
+RTL of release 1.0 (LANES 32) in the frozen outline, with the same nine
+macros, pins and locked sign-off limits. It differs in implementation
+only: synthesis at 0.8333 ns, the syndrome rows fenced as a band through
+the middle of the lanes, and an ECO round on the routed database. The
+1.0 GHz build is unchanged, and ``make signoff`` without arguments still
+rebuilds its signed-off layout byte for byte.
 
-The layout of the release was signed off by the whole sign-off run of
-run 011, which ended in SIGNOFF PASS and recorded its figures in
-``runs/signoff.csv``, and again by the release run from a clean checkout
-(run 012, section 5).
+The changes of the release are listed below.
 
-2. Targets and results
+* ``GRADE=1g2`` selects the grade in every make target. It has its own
+  functional SDC (``constraints/fec_decoder_func_1g2.sdc``), flow settings
+  (``flow/config_1g2.mk``), build and view folders, sign-off configuration
+  (``signoff/fec_decoder-1g2.toml``, with a goal on the period) and record
+  rows in ``runs/signoff.csv``. Both configurations include the locked
+  limits and one shared file of macros, scan, crossings and structure.
+* The grade's plan is section 13 of the specification, reviewed before
+  its layout work. Its findings are DR-15 to DR-25 of the design review.
+* The grade bounds the crossings between ``clk`` and ``cfg_clk`` at one
+  receiving period, 0.8333 ns, and the specification states the rule so
+  for both builds (DR-17).
+* ``make loop-slack`` times the three cycles of the syndrome loop per lane
+  on the synthesized, placed or routed design, and
+  ``scripts/path_classes.py`` sorts a sign-off timing table by path class.
+* The floorplan check holds the grade's band to the lane array, its pin
+  channels and the core's mid-height.
+* Continuous integration also takes the grade through global placement,
+  its floorplan check, equivalence, early run and SLVT share.
+
+2. Corrections to the 1.0 documents
+===================================
+
+* The specification's section 9.3 said that the units are placed by
+  region and that the syndrome rows run through the middle of the lanes.
+  In the 1.0 layout only the pass-through is fenced, and the placer put
+  the rows north of the lanes, with shifter wires up to 212 um
+  (``runs/012_shifter_paths.tsv``). The section now says so and keeps the
+  band as the plan, which the grade builds.
+* The integration notes gave 26.5 mW as the SRAM power of the drop
+  analysis. Sign-off's power of run 011 holds 66.0 mW for the macros,
+  39.5 mW from their Liberty views at the workload's activity and the
+  26.5 mW of the specification's estimates, which sign-off adds to each
+  instance, and 20.1 mW for the logic (4.1 mW clock network, 8.5 mW
+  sequential, 7.6 mW combinational, with 1.2 mW of leakage in the total).
+  Section 7 now gives this breakdown, says that the drop was analysed
+  with both macro shares, and what that means for the chip's supply
+  budget.
+* The README and these notes named a tag for release 1.0, which the
+  repository does not carry. Release 1.0 is named by its commit,
+  ``5952b4b``, alone.
+* The specification said that every input goes to a register at its pin.
+  ``rx_valid``, ``m_axis_tready`` and ``wp_in_valid`` enter a few gates
+  first (section 11.2, DR-20). This was found in the grade's review.
+
+3. Targets and results
 ======================
 
-The table compares the specification's targets with the figures of
-run 011. Sign-off measured them unless the last column names another
-source.
+The table compares the specification's targets with the figures of the
+grade's sign-off run, run 018, and of run 011 for the 1.0 GHz build.
+Sign-off measured them unless the last column names another source.
 
-=============================================  ===============================  ===============================  =========================
-Target                                         Specification                    Run 011                          Source
-=============================================  ===============================  ===============================  =========================
-Setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz    slack >= 0                       +72.7 ps                         sign-off, func SS
-Hold at SS and FF, both modes                  slack >= 0                       +9.1 ps (func and shift, FF)     sign-off
-Register-port clock                            250 MHz                          met                              sign-off
-Sector interval at the pass limit              <= 3,456 cycles                  3,456 cycles                     bench ``test=workload``
-Cells                                          about 50,000                     45,767 synthesized, 53,574       sign-off
-                                                                                placed
-Outline                                        1.2:1, fixed at RTL freeze       209.304 x 174.420 um             sign-off, floorplan check
-Starting utilization                           46%                              45.96%                           floorplan check
-SLVT share                                     <= 28% of cells                  3.05%                            ``scripts/slvt_share.py``
-Static IR drop with the specified SRAM power   <= 3% per rail                   1.17% (estimate)                 sign-off
-Signal and power layers                        M1 to M7, M8 and M9 power        as specified                     sign-off
-DRC, LVS, routing                              clean                            clean                            sign-off
-Port skew at the port registers                50 ps for clk (sign-off)         8.3 ps                           sign-off
-Line and branch coverage                       >= 90%                           100% and 99.7%                   sign-off
-Mutants, all and control                       26 of 30, 14 of 20               27 of 30, 19 of 20               sign-off
-Scan                                           16 chains, one domain each       16 chains, 6,295 flip-flops      scan shift simulation
-Unknown control outputs after reset            none                             none, RTL and routed netlist     four-state simulation
-=============================================  ===============================  ===============================  =========================
+=============================================  ==========================  ===========================  ===========================  =========================
+Target                                         Specification               1.0 GHz, run 011             1.2 GHz, run 018             Source
+=============================================  ==========================  ===========================  ===========================  =========================
+Setup at SS, 0.63 V, 100 C, 5% OCV             slack >= 0                  +72.7 ps at 1.0 ns           +29.3 ps at 0.8333 ns        sign-off, func SS
+Hold at SS and FF, both modes                  slack >= 0                  +9.1 ps (FF)                 +7.8 ps (FF)                 sign-off
+Register-port clock                            250 MHz                     met                          met                          sign-off
+Sector interval at the pass limit              <= 3,456 cycles             3,456 cycles                 3,456 cycles                 bench ``test=workload``
+Cells, synthesized and placed                  about 50,000                45,767 and 53,574            46,690 and 54,375            sign-off
+Outline                                        1.2:1, fixed at RTL freeze  209.304 x 174.420 um         the same                     sign-off, floorplan check
+Starting utilization                           46%                         45.96%                       46.31%                       floorplan check
+SLVT share                                     <= 28% of cells             3.05%                        4.18%                        ``scripts/slvt_share.py``
+Static IR drop with the specified SRAM power   <= 3% per rail              1.17% (estimate)             1.36% (estimate)             sign-off
+Power at TT with the workload                  (none)                      86.1 mW (estimate)           98.7 mW (estimate)           sign-off
+DRC, LVS, routing, layers                      clean, M1 to M7 signals     clean                        clean                        sign-off
+Port skew at the port registers                5% of the clk period        8.3 ps                       17.5 ps                      sign-off
+Line and branch coverage                       >= 90%                      100% and 99.7%               100% and 99.7%               sign-off
+Mutants, all and control                       26 of 30, 14 of 20          27 of 30, 19 of 20           27 of 30, 19 of 20           sign-off
+Scan                                           16 chains, one domain each  16 chains, 6,295 flip-flops  16 chains, 6,295 flip-flops  scan shift simulation
+Unknown control outputs after reset            none                        none                         none                         four-state simulation
+=============================================  ==========================  ===========================  ===========================  =========================
 
-3. Known limits and open items
+The grade's runs are listed below.
+
+===  ==================================================================================
+Run  Content
+===  ==================================================================================
+014  The 1.0 layout timed at 0.8333 ns: 1,019 endpoints fail, the worst by 94.0 ps
+015  Grade synthesis (46,699 cells, 8.1% SLVT) and the loop at netlist and placement
+016  First routed layout: slack passes, the scan-enable net's slew fails (356 ps)
+017  ECO round's database: power and IR do not start, the workload is misnamed
+018  ECO round's database: SIGNOFF PASS with 28 checks, figures recorded
+===  ==================================================================================
+
+4. Known limits and open items
 ==============================
 
 The limits below stand in the release. None fails a check, and each is
-written down where its cause is recorded.
+written down where its cause is recorded. They hold for both grades
+unless an item names one.
 
 * The SRAM macros have typical-only Liberty views, so sign-off derates
   their cell delays by 10% and every path through a macro is an estimate.
-  Their power is the specification's estimate, and the GDS holds empty
-  cells in their place (integration notes, section 8).
-* Four mutants survive: a core-reset term of a syndrome-row clock-gate
-  enable, a channel-buffer read select, the settings acknowledge and an
-  equivalent case of the RS solver's locator. The test plan gives the
-  reason for each (``tb/README.rst``, section 6).
+  Their power is what those views give at the workload's activity plus
+  the specification's estimates, and the GDS holds empty cells in their
+  place (integration notes, sections 7 and 8).
+* 1.2 GHz: the locked SRAM estimates are figures at 1.0 GHz and are not
+  scaled to the grade's clock. Scaled by hand to 31.8 mW, the drop would
+  read about 1.43% (run 018). The drop was not analysed with them.
+* Four mutants survive, the same four in both grades' runs: a core-reset
+  term of a syndrome-row clock-gate enable, a channel-buffer read select,
+  the settings acknowledge and an equivalent case of the RS solver's
+  locator. The test plan gives the reason for each (``tb/README.rst``,
+  section 6).
 * The workload's RS traffic is almost all errors-only decoding. In the
   model's run of case ``workload``, 383 of its 384 RS codewords have an
   overflowed erasure list, so the sustained run measures the solver's
   errors-only path. Erasure decoding is covered by the shorter cases.
-* The thinnest hold margin is +9.1 ps at FF, on direct scan hops between
-  neighbouring flip-flops of the counter bank, whose capture leaf is
-  19 ps later than the launch leaf. The flow repairs hold to 10 ps
-  (run 011).
-* The worst setup path, the 32-bit codeword counter, moved from +159.6 ps
-  to +72.7 ps between runs 010 and 011 because repair chose other cells
-  for it. The flow gives it no margin of its own (run 011, section 5).
+* The thinnest hold margin is +9.1 ps at FF in 1.0 (scan hops in the
+  counter bank) and +7.8 ps in the grade (scan hops between stage-2
+  registers of the pass-through). The flow repairs hold to 10 ps, and the
+  grade's ECO round repairs only what fails (run 016).
+* 1.2 GHz: the worst setup path is the ``wp_in`` input of the
+  pass-through at +29.3 ps, through the hold buffers that its zero
+  minimum input delay needs. The lane decision (cycle B) follows at
+  +36.8 ps.
+* 1.2 GHz: the band did not shorten the shifter paths. Their longest wire
+  is 239 um against 212 um in 1.0, because every path also crosses the
+  rotation network inside the band. The loop closes by synthesis at the
+  grade's clock (run 018, specification section 13.7).
+* 1.2 GHz: the CONTROL latency bound of the interface manual (64 cycles)
+  is met with 13 cycles of margin by the specification's reasoning
+  (51 cycles). No bench run checks it at 0.8333 ns.
+* 1.2 GHz: the early run on the synthesized netlist reports the four
+  scan-port exceptions as matching no path, which the sign-off help says
+  it does not judge before the chains are stitched. The item stands in
+  ``signoff/pending`` as a tool item, and the early run on the stitched
+  placement, which passes, stands in for it.
 * The Makefile pins the layout stages at twelve threads. Builds at four,
-  eight and twelve threads gave the same routed DEF byte for byte
-  (run 013). Other counts were not tried.
-* The placer put the syndrome rows in the north half of the lane array
-  and the lanes in the south half, not the central band of the
-  specification's section 9.3, which only the pass-through's regions
-  enforce. Every shifter path meets setup (``fec_decoder_shifter_paths.tsv``
-  in the views).
+  eight and twelve threads gave the same routed DEF of the 1.0 build byte
+  for byte (run 013). The grade was built at twelve only.
 * The kit has no LVS deck, so sign-off's LVS traces the GDS's metal to the
   cells' pins and extracts no device. The kit has no antenna rules.
 * Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan
   path is covered by the scan shift simulation only.
-* The hand-off views time the block's port paths at FF up to 9.4 ps
-  more pessimistically than sign-off, because the layout tool's timer,
-  which writes the Liberty views, differs there (integration notes,
-  section 9).
+* The hand-off views of the 1.0 build time the block's port paths at FF
+  up to 9.4 ps more pessimistically than sign-off, because the layout
+  tool's timer, which writes the Liberty views, differs there
+  (integration notes, section 9). The grade's views are within 1.4 ps.
 * LANES is fixed at 32. The 16-lane build that the requirements accept is
   not in the RTL, and its cell count of about 31,500 is an estimate from
   unit syntheses (run 001).
 
-4. Closed in this release
-=========================
+5. Release runs
+===============
 
-The outline is set in the flow and no longer follows the netlist
-(run 010). The scan input hold repair got the margin that routing takes
-from its long pin wires (run 011). The ``!write_last`` control mutant is
-caught by a back-to-back case at the pass limit. The hand-off SDCs stand
-alone, Liberty views exist for both modes, and ``make check-views`` holds
-the views to sign-off. The full shifter path table is part of the views.
+The release runs, ``make signoff`` for each grade from a fresh clone of the
+release commit with an empty build folder and an empty home folder, are
+recorded in ``runs/``.
 
-5. Release run
+6. Release 1.0
 ==============
 
-Release 1.0 is commit ``5952b4b``. A ``make signoff``
-from a fresh clone of it, with an empty build folder and an empty home
-folder, rebuilt the layout that run 011 recorded, byte for byte, and ended
-in SIGNOFF PASS with 29 checks, the record check included, with the
-project's own checks and the view check passing (run 012, 20 min 43 s).
-The same commit passed continuous integration in 7 min 52 s. The commits
-after it add only records, documents and a Makefile comment.
+Release 1.0 handed over ``fec_decoder`` at 1.0 GHz: the RTL and its
+testbench, the reference model and its cases, the constraints of both
+modes, the synthesis, floorplan, grid, scan, clock-tree and routing
+scripts, the sign-off configuration with the specification's locked
+limits, the run records and the views that ``make views`` writes. Its
+layout was signed off by run 011 and again from a clean checkout of its
+release commit ``5952b4b`` by run 012, which rebuilt the layout byte for
+byte and ended in SIGNOFF PASS with 29 checks (20 min 43 s). Its outline
+was set in the flow (run 010), the scan input hold repair got the margin
+that routing takes from the long test-pin wires (run 011), and the
+hand-off views gained stand-alone SDCs, Liberty for both modes and the
+view check.
