@@ -167,9 +167,22 @@ unless an item names one.
 5. Release runs
 ===============
 
-The release runs, ``make signoff`` for each grade from a fresh clone of the
-release commit with an empty build folder and an empty home folder, are
-recorded in ``runs/``.
+Release 1.1 is commit ``98fd002``. A ``make signoff`` from a fresh clone
+of it, with an empty build folder and an empty home folder, was run once
+for each grade (``runs/019_release.rst``).
+
+=======  ===  ===========================================================  ===========
+Grade    Run  Result                                                       Time
+=======  ===  ===========================================================  ===========
+1.0 GHz  019  Layout of run 011 byte for byte, SIGNOFF PASS, record met    40 min 14 s
+1.2 GHz  020  Layout of run 018 byte for byte, SIGNOFF PASS, record met    43 min 53 s
+=======  ===  ===========================================================  ===========
+
+The project's own checks and the view check passed in both. Continuous
+integration passed on the same commit in 19 min 2 s. The three ran side
+by side, so each took longer than it would alone. The commits after the
+release commit add only the records of these runs and name the
+release commit.
 
 6. Release 1.0
 ==============

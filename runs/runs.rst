@@ -33,4 +33,6 @@ Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  
 016  1g2    29bf9ce  GDS, sign-off       +27.3   0        +7.8   0         0    .      Slack passes, scan_en slew fails
 017  1g2    80a3bbe  ECO, sign-off       +29.3   0        +7.8   0         0    7,382  SIGNOFF FAIL, power workload not found
 018  1g2    80a3bbe  ECO, sign-off       +29.3   0        +7.8   0         0    7,382  SIGNOFF PASS, 28 checks, recorded
+019  1g0    98fd002  Clean make signoff  +72.7   0        +9.1   0         0    7,228  Release 1.1, PASS, DEF equals 011
+020  1g2    98fd002  Clean make signoff  +29.3   0        +7.8   0         0    7,382  Release 1.1, PASS, DEF equals 018
 ===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================

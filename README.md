@@ -21,8 +21,10 @@ with 28 checks and recorded its figures; its layout is
 `doc/images/layout_1g2.png`. The die is fixed at 209.304 x 174.420 um
 (36,506.8 um2) and the RTL is frozen at commit `68834c8` in both grades. The
 release notes (`doc/release_notes.rst`) list what changed and every known
-limit. The release runs of 1.1, `make signoff` for each grade from a clean
-checkout, are recorded in `runs/`.
+limit. Release 1.1 is commit `98fd002`: `make signoff` from a clean checkout
+of it, once for each grade, rebuilt both recorded layouts byte for byte and
+ended in SIGNOFF PASS with the record met, the own checks and the view check
+passing (runs 019 and 020). Release 1.0 is commit `5952b4b`.
 
 ## Targets and results
 
