@@ -152,12 +152,12 @@ from this one. The plan was fixed for each of them.
 |       | capture, not one cycle. count_select into    |          |                                        |                                |
 |       | count_value is the same case.                |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
-| DR-18 | At the trial placement cycle A leaves +8.4   | High     | A is named the tightest cycle at       | Loop slack after the clock     |
-|       | ps, less than B (+31.4) and C (+30.3), but   |          | placement. Skew on the candidate       | tree and on the routed grade,  |
-|       | the plan named B as the cycle with the least |          | registers may move slack either way    | in the grade's run records     |
-|       | margin. A tree skew of 10 ps between band    |          | between A and B, bounded by the other  |                                |
-|       | and lanes, or 5% derate on 84 ps of unshared |          | cycle's margin with the tree built.    |                                |
-|       | clock path, fails A, and the only skew rule  |          | The loop is judged again at the clock- |                                |
+| DR-18 | At the trial placement cycle A leaves +8.4   | High     | A is named the tightest cycle at       | The flow's worst setup after   |
+|       | ps, less than B (+31.4) and C (+30.3), but   |          | placement. Skew on the candidate       | the tree over all endpoints,   |
+|       | the plan named B as the cycle with the least |          | registers may move slack either way    | +24.9 ps (run 016), and the    |
+|       | margin. A tree skew of 10 ps between band    |          | between A and B, bounded by the other  | loop slack of the routed grade |
+|       | and lanes, or 5% derate on 84 ps of unshared |          | cycle's margin with the tree built.    | (A +81.3, B +36.4, C +59.7 ps, |
+|       | clock path, fails A, and the only skew rule  |          | The loop is judged again at the clock- | run 018)                       |
 |       | that touched A took slack from it.           |          | tree stage before routing              |                                |
 |       |                                              |          | (specification 13.5).                  |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
