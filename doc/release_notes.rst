@@ -180,7 +180,8 @@ Grade    Run  Result                                                       Time
 
 The project's own checks and the view check passed in both. Continuous
 integration passed on the same commit in 19 min 2 s. The three ran side
-by side, so each took longer than it would alone. The commits after the
+by side, so each took longer than it would alone. Run alone, continuous
+integration took 12 min 3 s. The commits after the
 release commit add only the records of these runs and name the
 release commit.
 

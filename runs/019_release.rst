@@ -65,5 +65,6 @@ layout and its ECO round.
 ``.ci/run`` passed in 19 min 2 s beside the two release runs. Its 1.0
 part ended about 10 min 30 s after the start and the grade's part (its
 synthesis, placement, floorplan check, equivalence, early run and SLVT
-share) took the rest. Alone, the 1.0 part took 7 min 52 s at release 1.0
-(run 012).
+share) took the rest. Run alone from a fresh clone of ``efca14b``, which
+differs from the release commit only in records and one cell of the
+design review, ``.ci/run`` passed with exit 0 in 12 min 3 s.
