@@ -113,8 +113,8 @@ or check that covers it. A bench run is named by its ``test`` argument.
 ==============================
 
 The plan of the 1.2 GHz grade (specification, section 13) was reviewed
-before its layout work, by one reviewer who had no part in it and who
-received only the requirements and the specification. The reviewer
+before its layout work, in one independent pass that had no part in
+writing it and read only the requirements and the specification. It
 worked cases through the port budgets and crossings at the new period,
 the syndrome loop, clock gating, scan shift, hold at FF, power and drop,
 the SLVT share, the frozen outline with the grade's netlist and the 1.0
@@ -123,7 +123,7 @@ size it, and its figures were part of the plan that was read.
 
 The table below lists the findings. DR-15 to DR-17 come from an earlier
 review of the same plan on the 1.0 layout's figures, and DR-18 to DR-25
-from this one. The plan was fixed for each of them.
+from this pass. The plan was fixed for each of them.
 
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
 | ID    | Failing case                                 | Severity | Fix                                    | Covered by                     |
@@ -209,7 +209,7 @@ from this one. The plan was fixed for each of them.
 |       | counted.                                     |          | (specification 13.8).                  |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
 
-The reviewer found that the port budget arithmetic, the loop sum, the
+The review found that the port budget arithmetic, the loop sum, the
 crossings' settling in both directions, the sector interval, the outline
 and macro areas, the band's fit beside the lanes in area, the SLVT share
 of the synthesized netlist and the separation of the 1.0 build held.
