@@ -89,6 +89,14 @@ set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 set_dont_touch $clock_gates
 puts "Clock gates kept: [llength $clock_gates]"
 
+# Metal-programmable bits keep both tie cells, the bit's net and its
+# read gate, so that no constant is folded into the read multiplexer
+set metal_bits [get_cells -hierarchical *u_metal_bit]
+set_dont_touch $metal_bits
+set_dont_touch [get_cells -hierarchical *u_metal_bit/*]
+set_dont_touch [get_nets -hierarchical *u_metal_bit/*]
+puts "Metal bits kept: [llength $metal_bits]"
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
