@@ -33,6 +33,10 @@ module config_regs (
   localparam logic [7:0]  ADDRESS_ID       = 8'h00;
   localparam logic [7:0]  ADDRESS_CONTROL  = 8'h01;
   localparam logic [7:0]  ADDRESS_STATUS   = 8'h02;
+  localparam logic [7:0]  ADDRESS_REVISION = 8'h03;
+  localparam logic [7:0]  REVISION_MAJOR   = 8'd1;
+  localparam logic [7:0]  REVISION_MINOR   = 8'd2;
+  localparam logic [7:0]  REVISION_METAL   = 8'h00;
   localparam logic [4:0]  PASS_LIMIT_MAX   = 5'd16;
   localparam logic [4:0]  PASS_LIMIT_MIN   = 5'd1;
 
@@ -59,6 +63,8 @@ module config_regs (
   logic        counter_address;
   logic [31:0] read_value;
   logic [4:0]  pass_limit_written;
+  logic        revision_select;
+  logic [7:0]  revision_metal;
 
   // crossings
   logic        settings_req;
@@ -83,12 +89,25 @@ module config_regs (
   // address decode
   assign counter_address = (addr_pin[7:3] == 5'b00010) & (addr_pin[2:0] != 3'b111);
 
+  // metal-programmable revision bits
+  assign revision_select = (addr_pin == ADDRESS_REVISION);
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal
+    metal_bit #(
+      .VALUE (REVISION_METAL[bit_index])
+    ) u_metal_bit (
+      .select (revision_select),
+      .read   (revision_metal[bit_index])
+    );
+  end
+
   always_comb begin
     case (addr_pin)
-      ADDRESS_ID:      read_value = BLOCK_ID;
-      ADDRESS_CONTROL: read_value = {23'd0, control_overflow_fail, 3'd0, control_pass_limit};
-      ADDRESS_STATUS:  read_value = {31'd0, cfg_core_reset};
-      default:         read_value = 32'd0;
+      ADDRESS_ID:       read_value = BLOCK_ID;
+      ADDRESS_CONTROL:  read_value = {23'd0, control_overflow_fail, 3'd0, control_pass_limit};
+      ADDRESS_STATUS:   read_value = {31'd0, cfg_core_reset};
+      ADDRESS_REVISION: read_value = {8'd0, REVISION_MAJOR, REVISION_MINOR, revision_metal};
+      default:          read_value = 32'd0;
     endcase
   end
 

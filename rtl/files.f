@@ -1,6 +1,7 @@
 rtl/fec_code_pkg.sv
 rtl/sync_cell.sv
 rtl/clock_gate.sv
+rtl/metal_bit.sv
 rtl/sram_64x256.sv
 rtl/sram_256x256.sv
 rtl/regfile_64x64.sv
