@@ -78,9 +78,10 @@ export MAX_ROUTING_LAYER     = M7
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
-# The pass-through stages are fenced under their pins before the first
-# placement, which the scan stitch runs
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_DIR)/flow/passthrough_band.tcl
+# The pass-through stages are fenced under their pins, and the revision
+# tie pairs placed, before the first placement, which the scan stitch
+# runs
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_DIR)/flow/place_start.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS                   = 16
 

@@ -40,3 +40,28 @@ puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, d
           [expr {$die_width / $die_height}]]
 puts [format "Floorplan: starting utilization %.2f%% (outline frozen at %s%%)" \
           $utilization $::env(CORE_TARGET_UTILIZATION)]
+
+# ------------------------------------------------------------------
+# Metal-programmable bits
+# ------------------------------------------------------------------
+# The tie cells of the revision bits, their nets and the gates that
+# read them are dont_touch before the tie fan-out repair, which would
+# otherwise split the TIELO nets and remove the unloaded TIEHI cells.
+set metal_cells 0
+foreach inst [$block getInsts] {
+    if {![string match *.u_metal_bit.* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr metal_cells
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+}
+if {$metal_cells != 24} {
+    utl::error FLW 860 "Found $metal_cells cells of the metal bits, not 24."
+}
+puts "Floorplan: $metal_cells cells of the metal bits are dont_touch"

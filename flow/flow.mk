@@ -124,6 +124,7 @@ place: $(PLACED_DEF) $(REPORTS)/3_checks.log
 detail_place: $(STAGES)/3_place.odb
 
 $(STAGES)/3_1_place_gp_skip_io.odb: $(STAGES)/2_floorplan.odb $(PROJECT_DIR)/flow/passthrough_band.tcl $(GRADE_PLACE_SCRIPTS) \
+                                    $(PROJECT_DIR)/flow/place_start.tcl $(PROJECT_DIR)/flow/metal_bits.tcl \
                                     $(PROJECT_DIR)/flow/scan_stitch.tcl
 	$(STOCK_FLOW) do-3_1_place_gp_skip_io
 

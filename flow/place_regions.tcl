@@ -5,3 +5,4 @@
 
 source [file join [file dirname [info script]] passthrough_band.tcl]
 source [file join [file dirname [info script]] syndrome_band.tcl]
+source [file join [file dirname [info script]] metal_bits.tcl]
