@@ -17,14 +17,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ------------------------------------------------------------------
 # Sign-off's own SPEF of each corner where ECO_SPEF_DIR names the
 # folder of a sign-off run of this database, else a fresh extraction for
-# both. A SPEF older than the database belongs to another layout.
-proc current {file} {
-    return [expr {[file exists $file] && [file mtime $file] >= [file mtime $::env(RESULTS_DIR)/6_final.odb]}]
+# both. The run belongs to this database when its report lists a DEF
+# input with the same SHA-256 as 6_final.def, whatever the files' dates.
+proc signed_off {folder} {
+    set report [file join [file dirname $folder] report.json]
+    set def    $::env(RESULTS_DIR)/6_final.def
+    if {![file exists $report] || ![file exists $def]} {
+        return 0
+    }
+    set digest  [lindex [exec sha256sum $def] 0]
+    set channel [open $report]
+    set text    [read $channel]
+    close $channel
+    return [regexp "\"\[^\"\]*\\.def\": \"$digest\"" $text]
 }
 
 proc read_parasitics {} {
     set folder $::env(ECO_SPEF_DIR)
-    if {$folder ne "" && [current $folder/SS.spef] && [current $folder/FF.spef]} {
+    if {$folder ne "" && [file exists $folder/SS.spef] && [file exists $folder/FF.spef] && [signed_off $folder]} {
         read_spef -corner slow $folder/SS.spef
         read_spef -corner fast $folder/FF.spef
         puts "ECO: parasitics from $folder"
