@@ -93,12 +93,13 @@ drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``,
 and holds all four until ``reg_ack`` rises. The block performs the access
 and raises ``reg_ack``. ``reg_rdata`` is valid while ``reg_ack`` is high
 and zero otherwise. For a write it shows the value that a read would have
-returned before the write at ``ID``, ``CONTROL`` and ``STATUS``, and zero
-at every other address. The requester then lowers ``reg_req``, and the block
+returned before the write at ``ID``, ``CONTROL``, ``STATUS`` and
+``REVISION``, and zero at every other address. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack`` in the next cycle or later. A new request may start once
 ``reg_ack`` is low. A write takes effect in the register file in the cycle
-in which ``reg_ack`` rises. Reads of ``ID``, ``CONTROL`` and ``STATUS`` are
-acknowledged within four ``cfg_clk`` cycles of the request. Counter reads
+in which ``reg_ack`` rises. Reads of ``ID``, ``CONTROL``, ``STATUS`` and
+``REVISION`` are acknowledged within four ``cfg_clk`` cycles of the
+request. Counter reads
 wait for the core's answer (section 4.4), unless the core is in reset.
 
 4.2 Register map
@@ -113,6 +114,7 @@ Address  Name            Access  Reset       Content
 0x00     ID              RO      0x44464543  Block identifier
 0x01     CONTROL         RW      0x00000010  [4:0] PASS_LIMIT, [8] OVERFLOW_FAIL
 0x02     STATUS          RO      .           [0] CORE_IN_RESET
+0x03     REVISION        RO      0x00010200  [7:0] METAL, [15:8] MINOR, [23:16] MAJOR
 0x10     CODEWORDS       RO      0           LDPC codewords ended
 0x11     CODEWORDS_FAIL  RO      0           LDPC codewords ended at the pass limit with a nonzero syndrome
 0x12     PASSES          RO      0           Passes of all ended codewords, pass 0 included
@@ -126,6 +128,12 @@ Address  Name            Access  Reset       Content
 stores 16. ``OVERFLOW_FAIL`` set makes an RS codeword whose erasure list has
 overflowed uncorrectable. Clear, it is decoded errors-only. Unused
 ``CONTROL`` bits read as zero.
+
+``REVISION`` names the design revision. ``MAJOR`` is 1 and ``MINOR`` is 2
+in this release, and bits 31 to 24 read as zero. ``METAL`` is 0 in the base
+layers and counts the metal-only revisions of a part, so that software can
+tell a part fixed in metal from the first one. It is set by metal and via
+layers alone (Dulnain-FEC Read-Path Decoder Specification, section 14).
 
 Counters are 32 bits wide, wrap at 2^32, ignore writes and are cleared by
 the core reset only. ``CODEWORDS``, ``CODEWORDS_FAIL`` and ``PASSES`` count

@@ -13,6 +13,7 @@ import time
 import code_table
 import gen_cases
 import reed_solomon
+import register_map
 import sector
 from code_table import CHECKS, COLUMNS, INFO_SYMBOLS, ROWS, SIZE, SYMBOLS, load
 from fec_model import FecModel
@@ -437,6 +438,26 @@ def cases_reproduce():
             assert (fresh / name).read_bytes() == (committed / name).read_bytes(), name
     size = sum(path.stat().st_size for path in committed.iterdir())
     assert size < 1_000_000, size
+
+
+# ------------------------------------------------------------------
+# Register map
+# ------------------------------------------------------------------
+
+@test
+def test_register_map():
+    registers = register_map.RegisterMap()
+    assert registers.read(register_map.ADDRESS_REVISION) == 0x00010200
+    assert register_map.RegisterMap(metal=1).read(register_map.ADDRESS_REVISION) == 0x00010201
+    assert registers.write(register_map.ADDRESS_REVISION, 0xFFFFFFFF) == 0x00010200
+    assert registers.read(register_map.ADDRESS_REVISION) == 0x00010200
+    assert registers.read(register_map.ADDRESS_ID) == 0x44464543
+    assert registers.write(register_map.ADDRESS_CONTROL, 0) == 0x00000010
+    assert registers.read(register_map.ADDRESS_CONTROL) == 0x00000001
+    mapped = {0x00, 0x01, 0x03}
+    for address in range(256):
+        if address not in mapped:
+            assert registers.read(address) == 0, hex(address)
 
 
 def main():
