@@ -76,4 +76,20 @@ scan-shift: check-simulator $(CELL_MODELS)
 	  --models $(CELL_MODELS) $(MACRO_MODELS) --bench tb/scan_shift_tb.sv --out $(SCAN_OUT) \
 	  --timeout $(CHECKS_TIMEOUT) --simulator "$(SIM_EXE) sim -nospecify --top scan_shift_tb --seed $(SCAN_SEED) -f"
 
+# ------------------------------------------------------------------
+# Forced read of the metal revision bits
+# ------------------------------------------------------------------
+METAL_NETLIST   ?=
+METAL_EXPECTED  ?= 00010200
+METAL_SEED      ?= 1
+METAL_TIMEOUT   ?= 300
+METAL_OUT        = $(CHECKS_DIR)/metal_read
+
+.PHONY: metal-read
+metal-read: check-simulator $(CELL_MODELS)
+	@test -n "$(METAL_NETLIST)" || { echo "FAIL metal read: METAL_NETLIST names no netlist"; exit 1; }
+	cd $(CHECKS_PROJECT) && $(PYTHON) scripts/metal_read.py $(METAL_NETLIST) --expected $(METAL_EXPECTED) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --bench tb/metal_read_tb.sv --out $(METAL_OUT) \
+	  --timeout $(METAL_TIMEOUT) --simulator "$(SIM_EXE) sim -nospecify --top metal_read_tb --seed $(METAL_SEED) -f"
+
 endif
