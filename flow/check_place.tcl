@@ -45,6 +45,11 @@ foreach line [split $setup_log \n] {
         "output port* missing set_output_delay" {
             set ok [bounded -to [get_ports $name]]
         }
+        "unclocked register/latch pin*" {
+            # Spare flip-flops keep their clock pins tied until an ECO
+            # uses them
+            set ok [string match $::env(SPARE_PREFIX)* $name]
+        }
         "unconstrained endpoint*" {
             set object [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
             set ok [bounded -to $object]

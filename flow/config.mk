@@ -92,6 +92,19 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+# Clusters join after global placement, in both grades, and are locked
+# once detailed placement has legalised them. The share is of the
+# placed cell area, the bins and the reach are in um.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_lock.tcl
+export SPARE_PREFIX          = spare_
+export SPARE_SHARE           = 0.02
+export SPARE_BIN             = 20
+export SPARE_REACH           = 25
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 # cts_setup.tcl picks the tree's cells and its wire values. cts.tcl

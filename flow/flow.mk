@@ -128,10 +128,10 @@ $(STAGES)/3_1_place_gp_skip_io.odb: $(STAGES)/2_floorplan.odb $(PROJECT_DIR)/flo
                                     $(PROJECT_DIR)/flow/scan_stitch.tcl
 	$(STOCK_FLOW) do-3_1_place_gp_skip_io
 
-$(STAGES)/3_3_place_gp.odb: $(STAGES)/3_1_place_gp_skip_io.odb
+$(STAGES)/3_3_place_gp.odb: $(STAGES)/3_1_place_gp_skip_io.odb $(PROJECT_DIR)/flow/spare_cells.tcl
 	$(STOCK_FLOW) do-3_2_place_iop do-3_3_place_gp
 
-$(STAGES)/3_place.odb: $(STAGES)/3_3_place_gp.odb
+$(STAGES)/3_place.odb: $(STAGES)/3_3_place_gp.odb $(PROJECT_DIR)/flow/spare_lock.tcl
 	$(STOCK_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # DEF and netlist of a placed stage, for the early sign-off run, the
@@ -280,6 +280,21 @@ $(STAGES)/7_eco.gds: $(STAGES)/7_eco.def $(STAGES)/6_final.gds
 check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 	    --config $(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
+
+# Spare cells of the placed DEF, or of the DEF named in SPARE_DEF
+SPARE_DEF ?= $(PLACED_DEF)
+SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64, \
+               $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+SPARE_REPORT = python3 $(PROJECT_DIR)/scripts/spare_report.py --lef $(SPARE_LEFS) --def
+
+.PHONY: spare-report spare-report-final
+spare-report: $(SPARE_DEF)
+	$(SPARE_REPORT) $(SPARE_DEF)
+
+spare-report-final: $(STAGES)/$(FINAL_STAGE).def
+	$(SPARE_REPORT) $<
 
 equiv: $(EQUIV_DIR)/equiv.pass
 

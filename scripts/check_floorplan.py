@@ -382,11 +382,11 @@ def check(design, cells, lef, settings):
 
     band_failures, depths = check_band(design, lef)
     failures.extend(band_failures)
-    scan_failures, lengths = check_scan(design, lef)
+    scan_failures, lengths, spare_flops = check_scan(design, lef, settings.get("SPARE_PREFIX"))
     failures.extend(scan_failures)
     return failures, {"cell_area": cell_area, "macro_area": macro_area, "core_area": core_area,
                       "utilization": utilization, "die": (die_width, die_height), "aspect": aspect,
-                      "chains": lengths, "band": depths}
+                      "chains": lengths, "spare_flops": spare_flops, "band": depths}
 
 
 def check_band(design, lef):
@@ -482,7 +482,7 @@ def check_syndrome_band(design, lef, settings):
     return failures, (left / units, bottom / units, right / units, top / units, len(members))
 
 
-def check_scan(design, lef):
+def check_scan(design, lef, spare_prefix):
     failures = []
     lengths = []
     components = design["components"]
@@ -537,8 +537,16 @@ def check_scan(design, lef):
                 return None
         return None
 
-    flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
-    plain = sorted(name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"]))
+    # Full scan covers every functional flip-flop. Spare flip-flops stay
+    # off the chains until an ECO uses them, so exactly the cells with the
+    # flow's spare prefix are left out.
+    if not spare_prefix:
+        failures.append("SPARE_PREFIX is not set")
+    spares = {name for name in components if spare_prefix and name.startswith(spare_prefix)}
+    flops = {name for name, c in components.items() if c["master"].startswith("SDF") and name not in spares}
+    plain = sorted(name for name, c in components.items()
+                   if re.match(r"(DFF|DHL|DLL)", c["master"]) and name not in spares)
+    spare_flops = sum(1 for name in spares if re.match(r"(DFF|SDF|DHL|DLL)", components[name]["master"]))
     if plain:
         failures.append(f"{len(plain)} flip-flops without scan, such as {plain[0]}")
     seen = set()
@@ -572,7 +580,7 @@ def check_scan(design, lef):
     missing = flops - seen
     if missing:
         failures.append(f"{len(missing)} scan flip-flops in no chain, such as {sorted(missing)[0]}")
-    return failures, lengths
+    return failures, lengths, spare_flops
 
 
 def main():
@@ -609,7 +617,7 @@ def main():
           f"core {figures['core_area']:.1f} um2, starting utilization {100 * figures['utilization']:.2f}%")
     if figures["chains"]:
         print(f"scan {len(figures['chains'])} chains of {min(figures['chains'])} to {max(figures['chains'])} "
-              f"flip-flops, {sum(figures['chains'])} in all")
+              f"flip-flops, {sum(figures['chains'])} in all, {figures['spare_flops']} spare flip-flops left out")
     for stage, (edge, depth) in sorted(figures["band"].items()):
         print(f"pass-through {stage} within {depth:.2f} um of the {edge} edge")
     if band:

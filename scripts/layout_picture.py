@@ -23,6 +23,7 @@ UNITS = [
     ("register file",              r"u_config_regs\.",             "#12b5c0"),
 ]
 OTHER       = ("other logic", "#c4c4c4")
+SPARE       = ("spare cells", "#000000")
 MACRO_FILL  = "#f2efe6"
 MACRO_FRAME = "#202020"
 PIN_COLOR   = "#202020"
@@ -48,6 +49,7 @@ WIDE_NET_PINS = 64
 PIN_LENGTH    = 2.5
 PIXELS_WIDTH  = 900
 LEGEND_WIDTH  = 62.0
+SPARE_PREFIX  = "spare_"
 
 
 # ------------------------------------------------------------------
@@ -230,6 +232,7 @@ def draw(design, masters, units, out_path):
     colours = [colour for _, _, colour in UNITS] + [OTHER[1]]
     die_layer = add_layer(view, layout, 1, "#ffffff", "#606060", width=1, solid=False)
     unit_layers = [add_layer(view, layout, 10 + index, colour) for index, colour in enumerate(colours)]
+    spare_layer = add_layer(view, layout, 20, SPARE[1])
     macro_layer = add_layer(view, layout, 30, MACRO_FILL, MACRO_FRAME, width=2)
     pin_layer = add_layer(view, layout, 40, PIN_COLOR)
     text_layer = add_layer(view, layout, 50, TEXT_COLOR)
@@ -249,6 +252,8 @@ def draw(design, masters, units, out_path):
                           for match in [re.match(pattern, name)] if match), master_name)
             narrow = box.width() < 12.0
             add_text(texts, label, box.center().x, box.center().y, 3.0 if narrow else 4.0, rotate=narrow)
+        elif name.startswith(SPARE_PREFIX):
+            top.shapes(spare_layer).insert(box)
         else:
             top.shapes(unit_layers[units.get(name, len(UNITS))]).insert(box)
 
@@ -267,7 +272,8 @@ def draw(design, masters, units, out_path):
     # Legend
     legend_x = x1 + 8.0
     entries = [(text, layer, 5.0) for (text, _, _), layer in zip(UNITS, unit_layers)]
-    entries += [(OTHER[0], unit_layers[-1], 5.0), ("memory macro", macro_layer, 5.0), ("pins", pin_layer, 0.8)]
+    entries += [(OTHER[0], unit_layers[-1], 5.0), (SPARE[0], spare_layer, 5.0),
+                ("memory macro", macro_layer, 5.0), ("pins", pin_layer, 0.8)]
     y = y1 - 8.0
     for text, layer, height in entries:
         top.shapes(layer).insert(db.DBox(legend_x, y - height / 2, legend_x + 5.0, y + height / 2))
