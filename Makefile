@@ -20,6 +20,7 @@ all: final
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/metal_eco.mk
 
 FINAL_DEF     = $(STAGES)/$(FINAL_STAGE).def
 FINAL_NETLIST = $(STAGES)/$(FINAL_STAGE).v
@@ -55,12 +56,17 @@ slvt: $(PLACED_DEF)
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-test: model function place check-floorplan equiv early xcheck slvt test-grade
+test: model function place check-floorplan equiv early xcheck metal-read-placed slvt test-grade
 
 # The 1.2 GHz grade through global placement, in its own folders
 .PHONY: test-grade
 test-grade:
 	$(MAKE) place check-floorplan equiv early slvt GRADE=1g2
+
+# Revision bits forced one by one on the netlist of global placement
+.PHONY: metal-read-placed
+metal-read-placed: $(EQUIV_NETLIST)
+	$(MAKE) metal-read METAL_NETLIST=$(abspath $(EQUIV_NETLIST))
 
 # ------------------------------------------------------------------
 # Sign-off of the routed block and the own checks
@@ -69,16 +75,19 @@ own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(MAKE) xcheck
 	$(MAKE) xcheck XCHECK_NETLIST=$(abspath $(FINAL_NETLIST))
 	$(MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST))
+	$(MAKE) metal-read METAL_NETLIST=$(abspath $(FINAL_NETLIST))
 	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
 	    --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
 
-# The views take the sign-off run's parasitics, so they follow it
+# The views take the sign-off run's parasitics, so they follow it. The
+# 1.0 GHz build then signs off each ECO in eco/ on its base.
 signoff: final $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	signoff run $(CONFIG)
 	$(MAKE) views
 	$(MAKE) own-checks
 	$(MAKE) check-views
+	$(if $(filter 1g0,$(GRADE)),$(MAKE) signoff-ecos)
 
 # ------------------------------------------------------------------
 # Shifter paths of the routed block
