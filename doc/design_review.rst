@@ -215,3 +215,60 @@ and macro areas, the band's fit beside the lanes in area, the SLVT share
 of the synthesized netlist and the separation of the 1.0 build held.
 Clock gating, scan shift and hold at FF were found unchanged in kind by
 the grade, without figures in the plan to test them.
+
+3. Review of ECO readiness
+==========================
+
+The ECO readiness plan of release 1.2 (specification, section 14) was
+reviewed before its RTL and layout work, in one independent pass that
+read the requirements, the plan, the released specification, interface
+manual, flow and sign-off configuration, and the sign-off command's
+manual. It worked the regions, the starting utilization, the SLVT share,
+power and drop with spares, the scan-shift and four-state reset
+simulations and the dry run's value 0x00010201 through, and these held.
+
+The table below lists its findings DR-26 to DR-30 and one fault that the
+work showed, DR-31. The plan was fixed for each of them.
+
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| ID    | Failing case                                 | Severity | Fix                                    | Covered by                     |
++=======+==============================================+==========+========================================+================================+
+| DR-26 | The bench's register run expected address    | High     | The interface manual, the expected     | Bench run test=registers on    |
+|       | 0x03 to read zero, its write-ignore loop     |          | map, the write-ignore loop and the     | the base (runs 021, 024) and   |
+|       | expected a write there to read back zero,    |          | four-cycle bound learned REVISION      | on the ECO's patched copy,     |
+|       | and its four-cycle acknowledge bound covered |          | before the RTL. The ECO's patch        | which reads 0x00010201 (runs   |
+|       | only addresses up to 0x02. With REVISION the |          | changes only the expected value.       | 023, 024)                      |
+|       | base reads 0x00010200 and the bench fails.   |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-27 | With the ECO behind a make variable, a plain | High     | make signoff of the 1.0 GHz build      | Release run of make signoff    |
+|       | make signoff never applies the patch, runs   |          | signs off the base and then, for each  | from a fresh clone, with both  |
+|       | the ECO script or signs off its              |          | patch in eco/, the ECO on a patched    | verdicts (run 024)             |
+|       | configuration, so the design could not be    |          | copy in the same run (specification    |                                |
+|       | signed off by one run.                       |          | 14.4).                                 |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-28 | Synthesis passes known constants on and      | High     | Each bit's instance, tie cells, nets   | Forced read of the eight bits  |
+|       | treats tie cells as plain logic, so the      |          | and read gate are kept in synthesis    | on the placed netlist in CI    |
+|       | base's 0 can fold into the read multiplexer  |          | and dont_touch in the layout. A forced | and on the final netlists of   |
+|       | and leave the TIELO driving an unread net.   |          | read on a gate-level netlist shows     | the base and the ECO; seen to  |
+|       | Every base check passes and the dry run      |          | each bit reaching reg_rdata            | fail on a bit tied to 0 and on |
+|       | fails, with the repair needing new base      |          | (specification 14.1).                  | a gate cut from the            |
+|       | layers.                                      |          |                                        | multiplexer (run 021)          |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-29 | The own floorplan and scan check failed on a | Medium   | Every spare carries the prefix spare\_ | Floorplan and scan check on    |
+|       | flip-flop without scan and on a scan flop in |          | and the check leaves out exactly that  | the spared placement in CI;    |
+|       | no chain, so about 70 spare flip-flops off   |          | prefix. Full scan covers every         | seen to fail on a functional   |
+|       | the chains failed it in make signoff and in  |          | functional flip-flop (specification    | flop left unstitched and on a  |
+|       | CI.                                          |          | 14.2).                                 | spare with another prefix      |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-30 | A dont_touch spare flip-flop stops the tree  | Medium   | Spares are LOCKED after legalisation   | Clock-tree stage of both       |
+|       | builder, and the layout tool will not        |          | and left out of repair. Only           | grades with spares (runs 021,  |
+|       | connect or disconnect a pin of a dont_touch  |          | combinational spares and tie cells are | 022), and the dry run's ECO    |
+|       | instance, which the ECO must do to the tie   |          | dont_touch. The ECO lifts dont_touch   | stage (run 023)                |
+|       | pairs and spares.                            |          | on exactly the cells that it           |                                |
+|       |                                              |          | reconnects and sets it again after.    |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-31 | The placement check of CI fails on every     | Medium   | The check accepts an unclocked         | Placement check of both grades |
+|       | unclocked register pin, and each spare       |          | register pin of a spare alone          | in CI, which failed on the     |
+|       | flip-flop's tied clock is one, so CI failed  |          | (flow/check_place.tcl).                | first spared placement         |
+|       | at global placement once spares were in.     |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
