@@ -76,7 +76,8 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=stream",
-      "+test=last_pass"
+      "+test=last_pass",
+      "+test=control_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -196,9 +196,9 @@ from this pass. The plan was fixed for each of them.
 |       | 0.8333 ns, and its 41 ps and 80 ps targets   |          | figures (specification 13.5).          |                                |
 |       | followed from none of them.                  |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
-| DR-24 | At 0.8333 ns a settings phase towards clk    | Low      | Section 13.4 gives 51 cycles and 13    | Not run at 0.8333 ns. Bench    |
-|       | takes 3.33 ns, so the core copy holds a new  |          | cycles of margin under the interface   | run test=registers checks the  |
-|       | CONTROL value within 51 cycles of reg_ack,   |          | manual's 64.                           | 64-cycle bound at 1.0 ns only  |
+| DR-24 | At 0.8333 ns a settings phase towards clk    | Low      | Section 13.4 gives 51 cycles and 13    | Bench run test=control_latency |
+|       | takes 3.33 ns, so the core copy holds a new  |          | cycles of margin under the interface   | at 1.0 ns and, in the grade's  |
+|       | CONTROL value within 51 cycles of reg_ack,   |          | manual's 64.                           | configuration, at 0.8333 ns    |
 |       | not the 44 that section 8.4 derives at 1.0   |          |                                        |                                |
 |       | GHz. A check written from section 8.4 would  |          |                                        |                                |
 |       | expect 44.                                   |          |                                        |                                |

@@ -43,6 +43,13 @@ files     = ["tb/fec_decoder_tb.sv"]
 plusargs  = ["+test=workload +period_ns=0.8333"]
 timescale = "1ns/1ps"
 
+# The CONTROL latency of the interface manual at the grade's clock
+[[extra_bench]]
+top       = "fec_decoder_tb"
+files     = ["tb/fec_decoder_tb.sv"]
+plusargs  = ["+test=control_latency +period_ns=0.8333"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload +period_ns=0.8333"
 

@@ -19,6 +19,9 @@ module fec_decoder_tb;
   localparam int          SECTOR_CYCLES    = 3456;
   localparam int          CODEWORD_BEATS   = 432;
   localparam int          COLUMN_BEATS     = 16;
+  localparam int          CODEWORD_SLOTS   = 27;
+  localparam int          PASS_LIMIT_MAX   = 16;
+  localparam int          CONTROL_LATENCY  = 64;
   localparam int          RUN_CYCLES_MAX   = 200000;
   localparam int          ERRORS_MAX       = 20;
   localparam real         CFG_PERIOD_NS    = 4.006;
@@ -34,9 +37,11 @@ module fec_decoder_tb;
   localparam bit [7:0]    ADDRESS_ID       = 8'h00;
   localparam bit [7:0]    ADDRESS_CONTROL  = 8'h01;
   localparam bit [7:0]    ADDRESS_STATUS   = 8'h02;
+  localparam bit [7:0]    ADDRESS_REVISION = 8'h03;
   localparam bit [7:0]    ADDRESS_COUNTER  = 8'h10;
   localparam bit [31:0]   ID_VALUE         = 32'h44464543;
   localparam bit [31:0]   CONTROL_DEFAULT  = 32'h00000010;
+  localparam bit [31:0]   REVISION_VALUE   = 32'h00010200;
 
   localparam int          CODEWORDS        = 0;
   localparam int          CODEWORDS_FAIL   = 1;
@@ -264,6 +269,7 @@ module fec_decoder_tb;
   bit            rx_ready_late;
   bit            rx_stalled;
   int            rx_stall_ends[$];
+  int            rx_hold_beat;
 
   // Sector stream sink
   bit   [68:0]   axis_expect[$];
@@ -408,7 +414,7 @@ module fec_decoder_tb;
     end
     if (!rx_enable) begin
       rx_valid = 1'b0;
-    end else if (!rx_valid && rx_queue.size() > 0) begin
+    end else if (!rx_valid && rx_queue.size() > 0 && rx_accepted != rx_hold_beat) begin
       if (rx_gap_left > 0) begin
         rx_gap_left--;
         rx_gap_cycles++;
@@ -710,10 +716,15 @@ module fec_decoder_tb;
   // ----------------------------------------------------------------
   real           request_time;
   real           ack_time;
+  real           ack_rise_time;
   bit   [31:0]   control_value = CONTROL_DEFAULT;
   bit            release_on_request;
   int            register_reads;
   int            register_writes;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
 
   task automatic cfg_point();
     @(posedge cfg_clk);
@@ -785,7 +796,7 @@ module fec_decoder_tb;
   endfunction
 
   function automatic int limit_for(input bit [7:0] address);
-    if (address <= ADDRESS_STATUS) begin
+    if (address <= ADDRESS_REVISION) begin
       return ACK_FAST;
     end
     return ACK_SLOW;
@@ -797,6 +808,9 @@ module fec_decoder_tb;
     end
     if (address == ADDRESS_CONTROL) begin
       return control_value;
+    end
+    if (address == ADDRESS_REVISION) begin
+      return REVISION_VALUE;
     end
     if (address >= ADDRESS_COUNTER && address < counter_address(COUNTERS)) begin
       return counter_sum[3'(address - ADDRESS_COUNTER)];
@@ -1334,6 +1348,7 @@ module fec_decoder_tb;
     register_expect(ADDRESS_ID, ID_VALUE, "id");
     register_expect(ADDRESS_CONTROL, CONTROL_DEFAULT, "control default");
     register_expect(ADDRESS_STATUS, 32'd0, "status");
+    register_expect(ADDRESS_REVISION, REVISION_VALUE, "revision");
     sweep_registers("map after reset");
 
     // CONTROL write rules
@@ -1354,6 +1369,9 @@ module fec_decoder_tb;
         register_write(8'(address), next_register());
       end
     end
+    register_write(ADDRESS_REVISION, ~REVISION_VALUE);
+    register_write(ADDRESS_REVISION, 32'hFFFFFFFF);
+    register_expect(ADDRESS_REVISION, REVISION_VALUE, "revision after writes");
     sweep_registers("map after writes elsewhere");
 
     // Settings written while codewords start, sector count read while it changes
@@ -1484,6 +1502,168 @@ module fec_decoder_tb;
     end
   endtask
 
+  // Passes of the pass_limit_4 codewords at limit 16, from the reference
+  // model. At limit 1 each of them fails after its single pass.
+  localparam int LIMIT_16_PASSES [8] = '{5, 6, 2, 3, 3, 3, 2, 4};
+
+  // Counters of the reference model for the same input with limits 1 and
+  // 16 in turn, codeword 0 at limit 1. The sector stream is unchanged.
+  localparam bit [31:0] ALTERNATE_COUNTS [COUNTERS] = '{32'd8, 32'd4, 32'd20, 32'd45, 32'd0, 32'd1, 32'd0};
+
+  // A free decoder starts a codeword three clk edges after its last beat
+  // is taken. The packer shifts the beat into the column word, writes the
+  // word and marks the buffer full, and slot 0 issues at the next edge.
+  localparam int START_DELAY = 3;
+
+  // Half the time precision, against rounding of real times
+  localparam real TIME_SLACK_NS = 0.0005;
+
+  task automatic expect_codeword_counts(input int codewords, input int failed, input int passes, input string what);
+    bit [31:0] value;
+    register_read(counter_address(CODEWORDS), value);
+    if (value !== 32'(codewords)) begin
+      report_error($sformatf("%s: %0d codewords ended, expected %0d", what, value, codewords));
+    end
+    register_read(counter_address(CODEWORDS_FAIL), value);
+    if (value !== 32'(failed)) begin
+      report_error($sformatf("%s: %0d codewords failed, expected %0d", what, value, failed));
+    end
+    register_read(counter_address(PASSES), value);
+    if (value !== 32'(passes)) begin
+      report_error($sformatf("%s: %0d passes, expected %0d", what, value, passes));
+    end
+  endtask
+
+  // Every codeword of pass_limit_4 starts at the first clk edge at least
+  // CONTROL_LATENCY cycles after reg_ack of a CONTROL write rose, and the
+  // write alternates the pass limit between 1 and 16
+  task automatic test_control_latency();
+    real      period;
+    real      cfg_edge;
+    real      phase;
+    real      target;
+    real      release_edge;
+    real      start_time;
+    int       first;
+    int       limit;
+    int       quarter;
+    int       ack_cycles;
+    int       waited;
+    int       codewords;
+    int       failed;
+    int       passes;
+    int       ended_cycle;
+    bit [3:0] planned [2];
+    bit [3:0] quarters [2];
+    string    what;
+    ready_mode = READY_HIGH;
+    rx_gaps    = 1'b0;
+    read_case("pass_limit_4");
+    if (case_rx_beats != SECTOR_BEATS || control_value != CONTROL_DEFAULT) begin
+      fail_now("control_latency: case or settings not as expected");
+    end
+
+    // Period as simulated, after rounding to the time precision
+    core_point();
+    period = core_edge_time;
+    core_point();
+    period = core_edge_time - period;
+
+    first        = rx_accepted;
+    rx_hold_beat = first + CODEWORD_BEATS - 1;
+    queue_case(1'b0);
+    foreach (counter_sum[i]) begin
+      counter_sum[i] += ALTERNATE_COUNTS[i];
+    end
+    codewords   = 0;
+    failed      = 0;
+    passes      = 0;
+    ended_cycle = cycle;
+    quarters    = '{4'b0000, 4'b0000};
+    planned     = '{4'b0000, 4'b0000};
+    register_expect(ADDRESS_CONTROL, CONTROL_DEFAULT, "control_latency default settings");
+    ack_cycles  = int'($floor((ack_rise_time - request_time) / CFG_PERIOD_NS + 0.5));
+
+    for (int codeword = 0; codeword < 8; codeword++) begin
+      limit = (codeword % 2 == 0) ? 1 : PASS_LIMIT_MAX;
+      what  = $sformatf("control_latency codeword %0d", codeword);
+
+      // Last beat held, the codeword before it ended
+      waited = 0;
+      while (rx_accepted < rx_hold_beat || cycle < ended_cycle) begin
+        core_point();
+        waited++;
+        if (waited > 2 * CODEWORD_BEATS) begin
+          fail_now($sformatf("%s: read channel stalled", what));
+        end
+      end
+      expect_codeword_counts(codewords, failed, passes, what);
+
+      // Request placed so that reg_ack rises in the middle half of a
+      // quarter of the clk cycle that no write of the same limit has met.
+      // The acknowledge is expected as many cycles after the request as in
+      // the access before.
+      waited = 0;
+      do begin
+        cfg_point();
+        cfg_edge = $realtime - 0.25 * CFG_PERIOD_NS + (1 + ack_cycles) * CFG_PERIOD_NS;
+        phase    = (cfg_edge - core_edge_time) / period;
+        phase    = 4.0 * (phase - $floor(phase));
+        quarter  = int'($floor(phase));
+        waited++;
+        if (waited > 400) begin
+          fail_now($sformatf("%s: cfg_clk never reached an unused quarter of the clk cycle", what));
+        end
+      end while (planned[codeword % 2][quarter] || phase - quarter < 0.25 || phase - quarter >= 0.75);
+      planned[codeword % 2][quarter] = 1'b1;
+      register_write(ADDRESS_CONTROL, 32'(limit));
+      ack_cycles = int'($floor((ack_rise_time - request_time) / CFG_PERIOD_NS + 0.5));
+
+      // Last beat taken so that the codeword starts at the first clk edge
+      // at least CONTROL_LATENCY cycles after reg_ack rose
+      target = ack_rise_time + CONTROL_LATENCY * period;
+      core_point();
+      while (core_edge_time + (START_DELAY + 1) * period < target - TIME_SLACK_NS) begin
+        core_point();
+      end
+      release_edge = core_edge_time;
+      rx_hold_beat = (codeword < 7) ? first + (codeword + 2) * CODEWORD_BEATS - 1 : -1;
+      core_point();
+      if (!rx_transfer || rx_accepted != first + (codeword + 1) * CODEWORD_BEATS - 1) begin
+        report_error($sformatf("%s: last beat not taken in its planned cycle", what));
+      end
+      start_time = release_edge + (START_DELAY + 1) * period;
+      phase      = (ack_rise_time - release_edge) / period;
+      phase      = phase - $floor(phase);
+      quarters[codeword % 2][int'($floor(4.0 * phase))] = 1'b1;
+      $display("%s: limit %0d written, reg_ack at %.3f of the clk cycle, start %.3f cycles after it",
+               what, limit, phase, (start_time - ack_rise_time) / period);
+      if (start_time < target - TIME_SLACK_NS || start_time >= target + period - TIME_SLACK_NS) begin
+        report_error($sformatf("%s: start placed %.3f cycles after reg_ack", what, (start_time - ack_rise_time) / period));
+      end
+
+      codewords++;
+      if (limit == 1) begin
+        failed++;
+        passes++;
+      end else begin
+        passes += LIMIT_16_PASSES[codeword];
+      end
+      ended_cycle = cycle + START_DELAY + PASS_LIMIT_MAX * CODEWORD_SLOTS + 32;
+    end
+
+    while (cycle < ended_cycle) begin
+      core_point();
+    end
+    expect_codeword_counts(codewords, failed, passes, "control_latency after codeword 7");
+    if (quarters[0] != 4'b1111 || quarters[1] != 4'b1111) begin
+      report_error($sformatf("control_latency: reg_ack met quarters %b (limit 1) and %b (limit 16) of the clk cycle",
+                             quarters[0], quarters[1]));
+    end
+    wait_drained(drain_limit(), 1'b0, "control_latency");
+    check_counters("control_latency");
+  endtask
+
   // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
@@ -1538,6 +1718,7 @@ module fec_decoder_tb;
     rx_gap_cycles        = 0;
     rx_ready_late        = 1'b0;
     rx_stalled           = 1'b0;
+    rx_hold_beat         = -1;
     ready_low_cycles     = 0;
     ready_low_run        = 0;
     ready_low_longest    = 0;
@@ -1582,6 +1763,7 @@ module fec_decoder_tb;
     request_cycles       = 0;
     ack_high_cycles      = 0;
     ack_limit            = ACK_SLOW;
+    ack_rise_time        = 0.0;
     control_value        = CONTROL_DEFAULT;
     release_on_request   = 1'b0;
     foreach (counter_sum[i]) begin
@@ -1630,6 +1812,7 @@ module fec_decoder_tb;
       "registers":       test_registers();
       "stream":          test_stream();
       "last_pass":       test_last_pass();
+      "control_latency": test_control_latency();
       default:           fail_now($sformatf("unknown +test=%s", test_name));
     endcase
 
