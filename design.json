@@ -76,8 +76,7 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=stream",
-      "+test=last_pass",
-      "+test=control_latency"
+      "+test=last_pass"
     ],
     "timescale": "1ns/1ps"
   },

@@ -281,13 +281,15 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 	    --config $(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
 
-# Spare cells of the placed DEF, or of the DEF named in SPARE_DEF
+# Spare cells of the placed DEF, or of the DEF named in SPARE_DEF, and
+# the map of their clusters where SPARE_MAP names a file
 SPARE_DEF ?= $(PLACED_DEF)
 SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64, \
                $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-SPARE_REPORT = python3 $(PROJECT_DIR)/scripts/spare_report.py --lef $(SPARE_LEFS) --def
+SPARE_MAP   ?=
+SPARE_REPORT = python3 $(PROJECT_DIR)/scripts/spare_report.py --lef $(SPARE_LEFS) $(if $(SPARE_MAP),--map $(SPARE_MAP)) --def
 
 .PHONY: spare-report spare-report-final
 spare-report: $(SPARE_DEF)

@@ -62,3 +62,13 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 2
+
+# ------------------------------------------------------------------
+# CONTROL latency
+# ------------------------------------------------------------------
+# The thirteenth bench run, as in the base's configuration
+[[extra_bench]]
+top       = "fec_decoder_tb"
+files     = ["$eco/src/tb/fec_decoder_tb.sv"]
+plusargs  = ["+test=control_latency"]
+timescale = "1ns/1ps"

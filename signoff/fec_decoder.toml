@@ -22,3 +22,14 @@ sdc  = ["constraints/fec_decoder_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/fec_decoder_shift.sdc"]
+
+# ------------------------------------------------------------------
+# CONTROL latency
+# ------------------------------------------------------------------
+# Sign-off takes at most twelve bench runs from design.json, so the
+# thirteenth runs here, as it does at the grade's clock
+[[extra_bench]]
+top       = "fec_decoder_tb"
+files     = ["tb/fec_decoder_tb.sv"]
+plusargs  = ["+test=control_latency"]
+timescale = "1ns/1ps"
