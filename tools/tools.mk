@@ -16,6 +16,10 @@ EQUIV_EXE           ?= $(shell command -v eqcheck)
 SIM_EXE             ?= $(shell command -v poppy)
 
 SYNTH_TOOL_FILES = $(TOOLS_DIR)/synth.tcl
+
+# The layout tool's timer set to sign-off's delay model, for the views
+# and the reports that are held to sign-off
+export SIGNOFF_TIMER_TCL = $(TOOLS_DIR)/signoff_timer.tcl
 EQUIV_TOOL_FILES = $(TOOLS_DIR)/equiv
 
 # The SDC sources the port-budget procedures from the sign-off folder
