@@ -12,6 +12,9 @@ read_spef $::env(VIEW_SPEF)
 # model would count the driver into every arc of its port
 read_sdc $::env(VIEW_SDC)
 
+# The timer's delay model as sign-off's
+source $::env(SIGNOFF_TIMER_TCL)
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

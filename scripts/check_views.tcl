@@ -261,6 +261,9 @@ if {[catch {
 if {[catch {read_sdc $sdc_file} message]} {
     fail "[file tail $sdc_file] not read: $message"
 }
+if {[catch {source [need_file $::env(SIGNOFF_TIMER_TCL)]} message]} {
+    fail "timer model not set: $message"
+}
 
 # The SDC serves the routed block, whose clocks run through the tree
 foreach clock [all_clocks] {

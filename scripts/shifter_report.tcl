@@ -69,6 +69,9 @@ if {[catch {read_sdc [need_file $::env(SHIFTER_SDC)]} message]} {
   fail "SDC not read: $message"
 }
 set_propagated_clock [all_clocks]
+if {[catch {source [need_file $::env(SIGNOFF_TIMER_TCL)]} message]} {
+  fail "timer model not set: $message"
+}
 
 # ------------------------------------------------------------------
 # Report parser
