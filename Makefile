@@ -56,12 +56,12 @@ slvt: $(PLACED_DEF)
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-test: model function place check-floorplan equiv early xcheck metal-read-placed slvt test-grade
+test: model function place check-floorplan spare-report equiv early xcheck metal-read-placed slvt test-grade
 
 # The 1.2 GHz grade through global placement, in its own folders
 .PHONY: test-grade
 test-grade:
-	$(MAKE) place check-floorplan equiv early slvt GRADE=1g2
+	$(MAKE) place check-floorplan spare-report equiv early slvt GRADE=1g2
 
 # Revision bits forced one by one on the netlist of global placement
 .PHONY: metal-read-placed
@@ -77,6 +77,7 @@ own-checks: $(FINAL_DEF) $(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST))
 	$(MAKE) metal-read METAL_NETLIST=$(abspath $(FINAL_NETLIST))
 	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)
+	$(MAKE) spare-report-final
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
 	    --config flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
 

@@ -25,8 +25,10 @@ built with ``GRADE=1g2`` (specification, section 13). Their views have the
 same names and ports, and the chip takes the set of the grade it clocks.
 
 The measured figures in these notes come from the sign-off runs of the
-recorded layouts, run 011 for the 1.0 GHz build and run 018 for the
-1.2 GHz grade in ``runs/``, unless a section names another run. Figures
+recorded layouts of release 1.2, run 021 for the 1.0 GHz build and run
+022 for the 1.2 GHz grade in ``runs/``, unless a section names another
+run. Release 1.2 adds the revision register and spare cells to both
+grades (sections 11 and 12). Figures
 that rest on the SRAM macros' views are estimates (section 8).
 
 2. Views
@@ -78,11 +80,11 @@ macro.
 The hand-off SDCs are written from the routed session. They count every
 port budget from one register clock pin per clock, the one whose arrival
 is nearest the mean arrival at the port registers at both SS and FF.
-The pins are named in the SDCs themselves (on the layout of run 011,
-``u_ldpc_ctrl.row_scale_backward[77]`` for ``clk`` and
-``u_config_regs.control_pass_limit[3]`` for ``cfg_clk``, and on the
-grade's layout of run 018 ``g_lane[17].u_lane.estimate_read[4]`` and
-``u_config_regs.reg_rdata[2]``). The SDCs need no file of the project or
+The pins are named in the SDCs themselves (on the layout of run 021,
+``u_ldpc_ctrl.bank_flags1[46]`` for ``clk`` and
+``u_config_regs.count_capture[12]`` for ``cfg_clk``, and on the grade's
+layout of run 022 ``g_lane[19].u_lane.estimate_out[2]`` and
+``u_cfg_reset_sync.stage_second``). The SDCs need no file of the project or
 of its sign-off tool.
 
 3. Outline and pins
@@ -134,17 +136,17 @@ section 5. The pass-through is never reset.
 
 The block's clock trees start at its clock pins. The chip's clock tree
 must allow for the insertion delay below, the mean arrival at the port
-registers that sign-off measured on the layouts of run 011 and run 018.
+registers that sign-off measured on the layouts of run 021 and run 022.
 The spread is the largest distance of a port register's arrival from that
 mean over both modes at SS.
 
 =======  =========  ========  ========  ==================================
 Grade    Clock      SS        FF        Spread at the port registers, SS
 =======  =========  ========  ========  ==================================
-1.0 GHz  clk        227.6 ps  134.2 ps  8.3 ps
-1.0 GHz  cfg_clk    93.9 ps   50.9 ps   0.6 ps
-1.2 GHz  clk        232.7 ps  136.6 ps  17.5 ps
-1.2 GHz  cfg_clk    69.5 ps   38.7 ps   0.4 ps
+1.0 GHz  clk        226.0 ps  133.2 ps  8.5 ps
+1.0 GHz  cfg_clk    115.2 ps  62.7 ps   2.6 ps
+1.2 GHz  clk        227.0 ps  135.3 ps  9.2 ps
+1.2 GHz  cfg_clk    71.2 ps   39.4 ps   0.3 ps
 =======  =========  ========  ========  ==================================
 
 The register port is timed against ``cfg_clk`` as it enters the block. A
@@ -176,8 +178,8 @@ Every port in scan shift  all       clk or cfg_clk             4.0 ns
 
 At 1.2 GHz the same outside budgets leave the block 0.403 ns on the read
 channel, 0.353 ns on the sector stream and 0.253 ns on the pass-through
-(specification, section 13.3). In run 018 the tightest port path is
-``wp_in_data`` into the stage-1 registers, at +29.3 ps.
+(specification, section 13.3). In run 022 the tightest port path is
+``m_axis_tready`` into the sector drain's registers, at +22.7 ps.
 
 6. Write-path pass-through
 ==========================
@@ -204,7 +206,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are
 the full core height, and the chip's grid joins them on M9. M8 and M9
 carry nothing but the block's grid.
 
-Sign-off's power of the workload run at TT is 86.1 mW (run 011). The
+Sign-off's power of the workload run at TT is 85.9 mW (run 021). The
 table below gives its parts as sign-off's power report lists them. The
 macros' part has two shares: what their Liberty views give at the
 workload's activity, and the specification's estimate for each instance
@@ -214,34 +216,34 @@ workload's activity, and the specification's estimate for each instance
 =============================================  ========
 Part                                           Power
 =============================================  ========
-SRAM macros, from their Liberty views          39.5 mW
+SRAM macros, from their Liberty views          39.4 mW
 SRAM macros, the specification's estimates     26.5 mW
 Clock network                                   4.1 mW
-Sequential cells                                8.5 mW
-Combinational cells                             7.6 mW
-Total                                          86.1 mW
+Sequential cells                                8.4 mW
+Combinational cells                             7.5 mW
+Total                                          85.9 mW
 =============================================  ========
 
 Leakage is 1.2 mW of the total, almost all of it in the macros' views.
-The logic takes 20.1 mW and the macros 66.0 mW. The macros' views are
+The logic takes 20.0 mW and the macros 65.9 mW. The macros' views are
 typical-only models of no real memory, so both macro shares, and with
 them the total and the drop, are estimates.
 
 The specification gives the block 3% of the supply as its static drop on
-each rail. Sign-off measured 1.17% (8.2 mV at 0.70 V) in run 011, from
+each rail. Sign-off measured 1.17% (8.2 mV at 0.70 V) in run 021, from
 the block's M9 pins, with both macro shares drawn at the macros. The
 chip's own drop from its bumps to those pins adds to the block's. To stay
 within the block's 3%, the chip's grid may therefore drop at most 1.83% of
 the supply up to the M9 pins, or the chip's budget must account for the
-sum of both. An integrator should budget the block's supply at 86.1 mW
+sum of both. An integrator should budget the block's supply at 85.9 mW
 until the memories' own power views replace both shares. With the
 estimates alone (26.5 mW for the macros) the block would take about
-46.6 mW, and its static drop, which follows the current, would be lower.
+46.5 mW, and its static drop, which follows the current, would be lower.
 
-The 1.2 GHz grade takes 98.7 mW at TT with the workload run at 0.8333 ns
-(run 018): 73.6 mW in the macros (Liberty views and estimates), 4.9 mW of
-clock network, 10.2 mW of sequential and 9.9 mW of combinational cells.
-Its static drop is 1.36% (9.5 mV). The estimates are sign-off's fixed
+The 1.2 GHz grade takes 98.4 mW at TT with the workload run at 0.8333 ns
+(run 022): 73.6 mW in the macros (Liberty views and estimates), 4.9 mW of
+clock network, 10.2 mW of sequential and 9.8 mW of combinational cells.
+Its static drop is 1.35% (9.5 mV). The estimates are sign-off's fixed
 figures. At the same accesses per cycle they would be 31.8 mW at 1.2 GHz,
 which would put the drop at about 1.43% by hand scaling, so the chip's
 grid may drop at most about 1.57% of the supply up to the M9 pins for the
@@ -272,10 +274,10 @@ on M9, each hand-off SDC loads without any sourced file, each Liberty view
 has a pin for every port and an arc for every clocked port, and each mode
 and corner gives worst setup within 15 ps and worst hold within 5 ps of
 sign-off's figures. The SPEF files are the sign-off run's own extraction.
-On the layout of run 011 every figure agreed within 2 ps, except setup at
-FF in functional mode, where the port paths from ``wp_in`` read 9.4 ps
-less in the layout tool's timer than in sign-off's. On the grade's layout
-of run 018 every figure agreed within 1.4 ps. ``make check-views
+The layout tool's timer is set to sign-off's delay model for the views
+and the check, since by default it times the inputs of a gate that carry
+one signal as switching together, which sign-off does not. On the
+layouts of run 021 and run 022 every figure agreed within 0.6 ps. ``make check-views
 GRADE=1g2`` checks the grade's views against its own sign-off run.
 
 10. Test
@@ -294,11 +296,74 @@ Chains    Clock     Flip-flops a chain
 ========  ========  ===================
 
 The 6,295 flip-flops were flushed through all 16 chains on the routed
-netlist by the project's scan shift simulation. The macros are not in the
+netlist by the project's scan shift simulation. The spare flip-flops (81
+in the 1.0 GHz build, 84 in the grade) are in no chain and their clock
+pins are tied low (section 11). The macros are not in the
 chains, and ``test_mode`` keeps them from being written while the chains
 shift.
 
-11. Make targets
+11. Revision and spare cells
+============================
+
+``REVISION`` (address 0x03) reads ``MAJOR`` 1 and ``MINOR`` 2 of this
+release and ``METAL``, which is 0 in the base layers of both grades and
+counts the metal-only revisions of a part (interface manual, section 4.2).
+Software that must tell a part fixed in metal from the first one reads
+``METAL``. Each bit is a TIEHI and TIELO pair with its read gate, placed in
+the top eight rows under the register-port pins (x 103.7 to 104.5 um,
+y 170.1 to 172.0 um).
+
+The base layers of both grades hold clusters of spare cells for logic
+fixes in metal, about 2% of the placed cell area (specification, section
+14.2). Every spare is named ``spare_cNNN_KIND``. Its inputs are tied to
+the cluster's own TIELO, its outputs are open, and spare flip-flops and
+clock gates are off the clock tree and the scan chains. The maps of the
+cluster centres, in die coordinates and with the fenced group that a
+cluster belongs to, are generated files in ``runs/``
+(``021_spare_map.tsv`` for the 1.0 GHz build, ``022_spare_map_1g2.tsv``
+for the grade). The table below gives the spares of each grade.
+
+==============================  ==================  ==================
+Figure                          1.0 GHz (run 021)   1.2 GHz (run 022)
+==============================  ==================  ==================
+Clusters                        81                  84
+Spare cells                     1,134               1,176
+Spare area                      146.4 um2           151.9 um2
+Share of the placed cell area   2.03%               2.08%
+Clusters in fenced regions      2 + 2 pass-through  2 + 1 pass-through,
+                                                    23 syndrome band
+Worst distance to a cluster     20.1 um             18.8 um
+95th-percentile distance        10.6 um             10.3 um
+==============================  ==================  ==================
+
+12. Metal-only ECO
+==================
+
+A fix that the spares and the revision bits can carry is made as a
+metal-only ECO on the signed-off base database (specification, section
+14.3). The fix is written as a patch of the RTL and bench in ``eco/``
+and a list of pin moves in ``eco/NAME.tcl``, with a sign-off
+configuration ``signoff/fec_decoder-NAME.toml`` whose ``[frozen]`` table
+holds the base's cells, fill, pins, outline and the layers M5 to M9.
+``make signoff`` signs off the base and then each ECO, in the same run,
+and the ECO's GDS, DEF, netlist and parasitics are written to
+``build/eco/NAME/results``.
+
+Such a fix needs new masks of the changed layers only. The stage routes
+the touched nets on M2 to M4 and fails if any layer above M4 changes, so
+a fix needs at most the masks of M1 to M4 and the vias V0 to V3, and the
+base layers, M5 to M9 and V4 to V9 are reused. The dry run ``metal1``,
+which sets ``METAL`` to 1 by moving bit 0's read gate onto its TIEHI,
+changed one M2 shape and two V1 cuts (run 023), so it needs the M2 and V1
+masks alone. A part built with it reads ``REVISION`` as 0x00010201.
+
+The ECO's pins and outline are those of the base, as its frozen check
+shows. ``make views`` is not run on the ECO's database. The moved net is
+a constant inside the register file and reaches no port, so the base's
+LEF and Liberty views are taken for the ECO's layout, and its GDS, DEF,
+netlist and SPEF replace the base's.
+
+13. Make targets
 ================
 
 The table below gives the make target that writes or checks each

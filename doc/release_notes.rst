@@ -7,7 +7,163 @@
 fec_decoder Release Notes
 ==========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 makes ``fec_decoder`` ready for metal-only fixes. It adds a
+read-only ``REVISION`` register with eight metal-programmable bits and
+puts about 2% of spare cells into the base layers of both grades, and it
+proves a metal-only change on the 1.0 GHz build. A fault found after the
+base masks are made can then be fixed in metal, and a part so fixed can
+be told from the first one. The register is the only functional change of
+the RTL frozen at release 1.0. Outline, macros, pins, clocks, constraints,
+port budgets and locked limits are those of release 1.1. Both grades were
+laid out again, so their figures were measured again and the record was
+renewed.
+
+The changes of the release are listed below.
+
+* ``REVISION`` (0x03) reads 0x00010200 in the base layers: ``MAJOR`` 1,
+  ``MINOR`` 2 and ``METAL`` 0. Each ``METAL`` bit is a TIEHI and TIELO
+  pair with its own read gate (``rtl/metal_bit.sv``), kept by synthesis,
+  dont_touch in the layout and placed locked under the register port.
+  The interface manual, the register-map model (``model/register_map.py``)
+  and the bench know the register.
+* The forced read (``make metal-read``) reads 0x03 on a gate-level netlist
+  with each bit's net forced in turn and requires exactly that bit to
+  change. It runs in continuous integration on the placed netlist and in
+  ``make signoff`` on the final netlists of the base and of each ECO.
+* Spare clusters of 14 cells (inverter, buffer, NAND2, NOR2, AND2, OR2,
+  XOR2, XNOR2, AOI22, OAI22, AO22 as multiplexer, flip-flop, clock gate
+  and their tie cell) are inserted after global placement, denser where
+  the logic is denser, legalised with the other cells, locked, and kept
+  inside the fenced regions by their rules (``flow/spare_cells.tcl``,
+  ``flow/spare_lock.tcl``). ``scripts/spare_report.py`` measures them on
+  the placed and final DEF. The floorplan and scan check and the placement
+  check leave out exactly the ``spare_`` prefix.
+* A metal-only ECO is a stage on the routed base (``flow/metal_eco.tcl``)
+  driven by ``eco/NAME.tcl``, with its RTL and bench change as
+  ``eco/NAME.patch`` applied to a copy, and its own sign-off configuration
+  with a ``[frozen]`` table. ``make signoff`` of the 1.0 GHz build signs
+  off the base and then each ECO in the same run. The dry run ``metal1``
+  sets ``METAL`` to 1.
+* The bench's ``control_latency`` run starts codewords exactly 64 cycles
+  after a ``CONTROL`` write and checks that they use the new limit. It
+  runs at 1.0 ns in the 1.0 GHz build and its ECO, and at 0.8333 ns in the
+  grade's configuration. Sign-off takes at most twelve bench runs from
+  ``design.json``, so it is an extra bench run of each configuration.
+* The views, the view check and the shifter table set the layout tool's
+  timer to sign-off's delay model, which times the inputs of a gate one
+  by one (``tools/signoff_timer.tcl``). The view check had failed by
+  15.2 ps on the spared 1.0 layout and now agrees within 0.6 ps.
+* The grade's repair round matches sign-off's parasitics to its database
+  by the SHA-256 of the DEF, not by file dates.
+* Specification section 14 gives the plan, and DR-26 to DR-31 of the
+  design review its findings.
+
+2. Targets and results
+======================
+
+The table compares the specification's targets with the three signed-off
+databases. Sign-off measured them unless the last column names another
+source.
+
+========================================  =======================  ================  ============  ================  ==============================
+Target                                    Specification            1.0 GHz, run 021  ECO, run 023  1.2 GHz, run 022  Source
+========================================  =======================  ================  ============  ================  ==============================
+Setup at SS, 0.63 V, 100 C, 5% OCV        slack >= 0               +83.8 ps          +83.8 ps      +22.7 ps          sign-off, func SS
+Hold at SS and FF, both modes             slack >= 0               +9.0 ps           +9.0 ps       +9.2 ps           sign-off
+Sector interval at the pass limit         <= 3,456 cycles          3,456             3,456         3,456             bench ``test=workload``
+CONTROL latency                           64 cycles                met (1.0 ns)      met (1.0 ns)  met (0.8333 ns)   bench ``test=control_latency``
+REVISION                                  0x00010200, ECO ..201    0x00010200        0x00010201    0x00010200        bench, forced read
+Cells, synthesized and placed             about 50,000             45,794, 54,799    the same      46,466, 54,817    sign-off
+Spare share, worst distance to a cluster  about 2%, <= 25 um       2.03%, 20.1 um    the same      2.08%, 18.8 um    ``scripts/spare_report.py``
+Utilization before and after spares       (reported)               49.27%, 49.69%    the same      49.48%, 49.92%    ``scripts/spare_report.py``
+Cells changed, nets re-routed by the ECO  none, touched nets only  .                 0, 2          .                 sign-off frozen check
+Layers changed by the ECO                 none above M4            .                 M2, V1        .                 ECO stage, frozen check
+Static IR drop, specified SRAM power      <= 3% per rail           1.17%             1.17%         1.35%             sign-off (estimate)
+Power at TT with the workload             (none)                   85.9 mW           85.9 mW       98.4 mW           sign-off (estimate)
+DRC, LVS, routing, layers                 clean, M1 to M7 signals  clean             clean         clean             sign-off
+Port skew at the port registers           5% of the clk period     8.5 ps            8.5 ps        9.2 ps            sign-off
+Line and branch coverage                  >= 90%                   100%, 99.7%       100%, 99.7%   100%, 99.7%       sign-off
+Mutants, all and control                  26 of 30, 14 of 20       26/30, 19/20      26/30, 19/20  26/30, 19/20      sign-off
+========================================  =======================  ================  ============  ================  ==============================
+
+The runs of the release are listed below.
+
+===  ==================================================================================
+Run  Content
+===  ==================================================================================
+021  1.0 GHz base with spares: every check but design passes (13 bench runs), recorded
+022  1.2 GHz base with spares: SIGNOFF PASS with 28 checks, recorded
+023  Metal-only ECO ``metal1``: SIGNOFF PASS with 29 checks, frozen passing, recorded
+===  ==================================================================================
+
+3. Review rows
+==============
+
+The plan of section 14 was reviewed before its RTL and layout work. Its
+findings DR-26 to DR-30 and one fault found in the work, DR-31, are rows
+of the design review: the bench's map without REVISION (DR-26), the ECO
+left out of ``make signoff`` (DR-27), a constant folded past a kept tie
+pair (DR-28), spare flip-flops failing the own scan check (DR-29),
+dont_touch on spare flip-flops and reconnected pins (DR-30), and the
+placement check failing on the spares' tied clocks (DR-31).
+
+4. Known limits and open items
+==============================
+
+The limits below stand in the release. None fails a check. They hold for
+both grades unless an item names one.
+
+* The SRAM macros have typical-only Liberty views, so every path through
+  a macro, their power and the drop are estimates, and the GDS holds empty
+  cells in their place (integration notes, sections 7 and 8). At 1.2 GHz
+  the locked SRAM estimates are not scaled to the clock. Scaled by hand,
+  the grade's drop would read about 1.43%.
+* The ECO stage routes the touched nets below M5 and fails if a layer
+  above M4 changes or the router re-routes a neighbour. It has no
+  fallback for a fix that needs neighbours ripped up, and only pin moves
+  exist so far: a patch onto spares was not tried. ``make views`` was not
+  run on the ECO's database, and the base's LEF and Liberty serve it.
+* The ECO is rebuilt when the base DEF's date changes, even where its
+  content does not. ``make signoff`` stops at the first failing step, so
+  a failing base hides the ECO's verdict.
+* Five mutants survive the two draws, the same in all three
+  configurations: a core-reset term of a syndrome-row clock-gate enable, a
+  channel-buffer read select, the settings acknowledge, and two equivalent
+  ones, the RS solver's case 10 and bit 0's read select of ``REVISION``
+  (``tb/README.rst``, section 6). Release 1.1 caught 27 of 30 on a draw
+  without the revision bits.
+* The ``control_latency`` run assumes that an idle decoder starts a
+  codeword three ``clk`` edges after its last beat (specification, section
+  7.2). A later start would weaken the run without failing it.
+* The workload's RS traffic is almost all errors-only decoding (383 of 384
+  RS codewords have an overflowed erasure list). Erasure decoding is
+  covered by the shorter cases.
+* The thinnest hold margins are +9.0 ps (1.0 GHz, the ``reg_wdata[8]``
+  input) and +9.2 ps (1.2 GHz, scan hops of the pass-through), at the
+  flow's 10 ps hold margin. The grade's setup margin is +22.7 ps, on the
+  ``m_axis_tready`` input.
+* 1.2 GHz: the band did not shorten the shifter paths, and the loop closes
+  by synthesis at the grade's clock (release 1.1).
+* 1.2 GHz: the early run on the synthesized netlist reports the four
+  scan-port exceptions as matching no path before the chains are stitched.
+  The item stands in ``signoff/pending`` as a tool item, and the early run
+  on the stitched placement stands in for it.
+* The Makefile pins the layout stages at twelve threads, at which the
+  release's layouts were built. Other counts were not tried in release 1.2.
+* The kit has no LVS deck, so sign-off's LVS traces the GDS's metal to the
+  cells' pins, and it has no antenna rules. Equivalence is proved with
+  ``scan_en`` and ``test_mode`` low.
+* LANES is fixed at 32. The 16-lane build is not in the RTL.
+
+5. Release runs
+===============
+
+The release runs are recorded after the release commit.
+
+6. Release 1.1
 ==============
 
 Release 1.1 adds a 1.2 GHz grade of ``fec_decoder`` for a faster drive and
@@ -40,7 +196,7 @@ The changes of the release are listed below.
 * Continuous integration also takes the grade through global placement,
   its floorplan check, equivalence, early run and SLVT share.
 
-2. Corrections to the 1.0 documents
+7. Corrections to the 1.0 documents
 ===================================
 
 * The specification's section 9.3 said that the units are placed by
@@ -65,8 +221,8 @@ The changes of the release are listed below.
   ``rx_valid``, ``m_axis_tready`` and ``wp_in_valid`` enter a few gates
   first (section 11.2, DR-20). This was found in the grade's review.
 
-3. Targets and results
-======================
+8. Targets and results of release 1.1
+=====================================
 
 The table compares the specification's targets with the figures of the
 grade's sign-off run, run 018, and of run 011 for the 1.0 GHz build.
@@ -105,7 +261,7 @@ Run  Content
 018  ECO round's database: SIGNOFF PASS with 28 checks, figures recorded
 ===  ==================================================================================
 
-4. Known limits and open items
+9. Known limits of release 1.1
 ==============================
 
 The limits below stand in the release. None fails a check, and each is
@@ -164,8 +320,8 @@ unless an item names one.
   not in the RTL, and its cell count of about 31,500 is an estimate from
   unit syntheses (run 001).
 
-5. Release runs
-===============
+10. Release runs of 1.1
+=======================
 
 Release 1.1 is commit ``98fd002``. A ``make signoff`` from a fresh clone
 of it, with an empty build folder and an empty home folder, was run once
@@ -185,8 +341,8 @@ integration took 12 min 3 s. The commits after the
 release commit add only the records of these runs and name the
 release commit.
 
-6. Release 1.0
-==============
+11. Release 1.0
+===============
 
 Release 1.0 handed over ``fec_decoder`` at 1.0 GHz: the RTL and its
 testbench, the reference model and its cases, the constraints of both

@@ -108,3 +108,8 @@ every mode and corner::
 
 The 9.4 ps by which release 1.0's views read the port paths at FF below
 sign-off had the same cause.
+
+The shifter path table of the routed layout (``make views``) is
+``runs/021_shifter_paths.tsv``. Its longest shifter wire is 198 um and the
+worst shifter slack +112.1 ps (row 2, backward), against 212 um in
+release 1.0.

@@ -8,7 +8,8 @@ Runs of the Block
 ==================
 
 The table below lists every run that decided something. Grade 1g0 is the
-1.0 GHz build and 1g2 the 1.2 GHz grade. Slacks are the worst of all modes
+1.0 GHz build, 1g2 the 1.2 GHz grade and eco a metal-only ECO on the
+1.0 GHz build. Slacks are the worst of all modes
 and corners that the run timed, in ps. Area is the
 standard-cell area without fill, in um2. A record of each run stands beside
 this table under its number.
@@ -35,4 +36,7 @@ Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  
 018  1g2    80a3bbe  ECO, sign-off       +29.3   0        +7.8   0         0    7,382  SIGNOFF PASS, 28 checks, recorded
 019  1g0    98fd002  Clean make signoff  +72.7   0        +9.1   0         0    7,228  Release 1.1, PASS, DEF equals 011
 020  1g2    98fd002  Clean make signoff  +29.3   0        +7.8   0         0    7,382  Release 1.1, PASS, DEF equals 018
+021  1g0    78c43a2  GDS, sign-off       +83.8   0        +9.0   0         0    7,364  Spares, FAIL on 13 bench runs only
+022  1g2    c6a8d15  ECO, sign-off       +22.7   0        +9.2   0         0    7,443  Spares, SIGNOFF PASS, recorded
+023  eco    c6a8d15  ECO, sign-off       +83.8   0        +9.0   0         0    7,364  metal1 PASS, frozen, recorded
 ===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================

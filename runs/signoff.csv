@@ -16,19 +16,19 @@ fec_decoder,timed_endpoints,28910
 fec_decoder,wire_length_um,477997
 fec_decoder-1g2,bench_cycles,24755
 fec_decoder-1g2,bench_sector_cycles,3456
-fec_decoder-1g2,cell_area_um2,7382.13
+fec_decoder-1g2,cell_area_um2,7442.67
 fec_decoder-1g2,core_area_um2,34867.8
 fec_decoder-1g2,die_area_um2,36506.8
 fec_decoder-1g2,excepted_endpoints,368
 fec_decoder-1g2,exceptions,20
-fec_decoder-1g2,hold_slack_ns,0.007763
+fec_decoder-1g2,hold_slack_ns,0.009246
 fec_decoder-1g2,max_delays_ns,1.8333
 fec_decoder-1g2,period_ns,0.8333
-fec_decoder-1g2,power_mw,98.7005
-fec_decoder-1g2,setup_slack_ns,0.029318
-fec_decoder-1g2,synth_cells,46690
+fec_decoder-1g2,power_mw,98.4486
+fec_decoder-1g2,setup_slack_ns,0.022729
+fec_decoder-1g2,synth_cells,46466
 fec_decoder-1g2,timed_endpoints,28910
-fec_decoder-1g2,wire_length_um,521930
+fec_decoder-1g2,wire_length_um,533157
 fec_decoder-metal1,bench_cycles,24755
 fec_decoder-metal1,bench_sector_cycles,3456
 fec_decoder-metal1,cell_area_um2,7364.24

@@ -13,46 +13,52 @@ estimates, sectors, syndromes and erasure lists.
 
 ![Routed layout of fec_decoder](doc/images/layout.png)
 
-**Status: release 1.1, both grades signed off.** The 1.0 GHz layout is the
-one that release 1.0 signed off (run 011), and its flow still rebuilds it byte
-for byte. The 1.2 GHz grade (`GRADE=1g2`, specification section 13) was
-signed off by the whole sign-off run of run 018, which ended in SIGNOFF PASS
-with 28 checks and recorded its figures; its layout is
-`doc/images/layout_1g2.png`. The die is fixed at 209.304 x 174.420 um
-(36,506.8 um2) and the RTL is frozen at commit `68834c8` in both grades. The
-release notes (`doc/release_notes.rst`) list what changed and every known
-limit. Release 1.1 is commit `98fd002`: `make signoff` from a clean checkout
-of it, once for each grade, rebuilt both recorded layouts byte for byte and
-ended in SIGNOFF PASS with the record met, the own checks and the view check
-passing (runs 019 and 020). Release 1.0 is commit `5952b4b`.
+**Status: release 1.2, three databases signed off.** Release 1.2 adds a
+read-only `REVISION` register with eight metal-programmable bits and about 2%
+of spare cells to the base layers of both grades, and proves a metal-only
+change on the 1.0 GHz build (specification section 14). The 1.0 GHz base was
+signed off by run 021 on every check but the number of bench runs, which
+was fixed before the release run; its metal-only ECO `metal1`, which sets
+`METAL` to 1, ended in SIGNOFF PASS with its frozen check holding every cell,
+pin and the layers M5 to M9 (run 023); and the 1.2 GHz base (`GRADE=1g2`)
+ended in SIGNOFF PASS (run 022). The pictures show the 1.0 GHz build above and
+the grade in `doc/images/layout_1g2.png`, spares in black. The die is fixed at
+209.304 x 174.420 um (36,506.8 um2). The RTL frozen at `68834c8` changed
+only by the register. The release notes (`doc/release_notes.rst`) list what
+changed and every known limit. Release 1.1 is commit `98fd002` and release 1.0
+commit `5952b4b`; each still builds from its own commit.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
-the 1.0 GHz build (run 011, `runs/011_worst_paths.rst`) and of the 1.2 GHz
-grade (run 018, `runs/017_grade_signoff.rst`). Sign-off measured them unless
-the last column names another source.
+the 1.0 GHz base (run 021, `runs/021_spared_base.rst`), its metal-only ECO
+(run 023, `runs/023_metal_eco.rst`) and the 1.2 GHz base (run 022,
+`runs/022_grade_spared.rst`). Sign-off measured them unless the last column
+names another source.
 
-| Target | Specification | 1.0 GHz, run 011 | 1.2 GHz, run 018 | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | +72.7 ps at 1.0 ns | +29.3 ps at 0.8333 ns | sign-off, func SS |
-| Hold at SS and FF, both modes | slack >= 0 | +9.1 ps (FF) | +7.8 ps (FF) | sign-off |
-| Register-port clock | 250 MHz | met | met | sign-off |
-| Sector interval at the pass limit | <= 3,456 cycles | 3,456 cycles | 3,456 cycles | bench `test=workload` |
-| Cells | about 50,000, at most 100,000 | 45,767 synthesized, 53,574 placed | 46,690 synthesized, 54,375 placed | sign-off |
-| Outline | 1.2:1, fixed at RTL freeze | 209.304 x 174.420 um | the same | sign-off, `scripts/check_floorplan.py` |
-| Starting utilization | 46% | 45.96% | 46.31% | `scripts/check_floorplan.py` |
-| SLVT share | <= 28% of cells | 3.05% | 4.18% | `scripts/slvt_share.py` |
-| Static IR drop, SRAM power as specified | <= 3% per rail | 1.17% | 1.36% | sign-off (estimate, typical-only SRAM views) |
-| Power at TT, workload | (none) | 86.1 mW | 98.7 mW | sign-off (estimate) |
-| Signal and power layers | signals M1 to M7, power M8 and M9 | as specified | as specified | sign-off routing check |
-| DRC, LVS, routing | clean | clean | clean | sign-off |
-| Skew at port registers | sign-off's limit, 5% of the clk period (50 and 41.7 ps) | 8.3 ps | 17.5 ps | sign-off |
-| Line and branch coverage | >= 90% | 100% and 99.7% | 100% and 99.7% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off |
-| Scan | 16 chains, one domain each | 16 chains, 6,295 flip-flops flushed | the same | `scripts/scan_shift.py` |
-| No unknown control output after reset | none | none, RTL and final netlist | the same | four-state reset simulation |
-| Hand-off views against sign-off | setup within 15 ps, hold within 5 ps | setup within 9.4 ps, hold within 0.1 ps | setup within 1.4 ps, hold within 0.0 ps | `make check-views` |
+| Target | Specification | 1.0 GHz base, run 021 | Metal ECO, run 023 | 1.2 GHz base, run 022 | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | +83.8 ps at 1.0 ns | +83.8 ps | +22.7 ps at 0.8333 ns | sign-off, func SS |
+| Hold at SS and FF, both modes | slack >= 0 | +9.0 ps (FF) | +9.0 ps | +9.2 ps (FF) | sign-off |
+| Register-port clock | 250 MHz | met | met | met | sign-off |
+| Sector interval at the pass limit | <= 3,456 cycles | 3,456 cycles | 3,456 cycles | 3,456 cycles | bench `test=workload` |
+| CONTROL latency | 64 clk cycles | met at 1.0 ns | met | met at 0.8333 ns | bench `test=control_latency` |
+| REVISION | 0x00010200, ECO 0x00010201 | 0x00010200 | 0x00010201 | 0x00010200 | bench `test=registers`, forced read |
+| Cells | about 50,000, at most 100,000 | 45,794 synthesized, 54,799 placed | the same | 46,466 synthesized, 54,817 placed | sign-off |
+| Outline | 1.2:1, fixed at RTL freeze | 209.304 x 174.420 um | the same | the same | sign-off, `scripts/check_floorplan.py` |
+| Spare cells | about 2%, every cell within 25 um of a cluster | 2.03%, worst 20.1 um | the same | 2.08%, worst 18.8 um | `scripts/spare_report.py` |
+| Metal-only change | base layers, pins, outline, M5 to M9 unchanged | . | 0 cells changed, 2 nets re-routed on M2 and V1 | . | sign-off frozen check |
+| SLVT share | <= 28% of cells | 2.06% | the same | 2.61% | `scripts/slvt_share.py` |
+| Static IR drop, SRAM power as specified | <= 3% per rail | 1.17% | 1.17% | 1.35% | sign-off (estimate, typical-only SRAM views) |
+| Power at TT, workload | (none) | 85.9 mW | 85.9 mW | 98.4 mW | sign-off (estimate) |
+| Signal and power layers | signals M1 to M7, power M8 and M9 | as specified | as specified | as specified | sign-off routing check |
+| DRC, LVS, routing | clean | clean | clean | clean | sign-off |
+| Skew at port registers | 5% of the clk period (50 and 41.7 ps) | 8.5 ps | 8.5 ps | 9.2 ps | sign-off |
+| Line and branch coverage | >= 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off |
+| Scan | 16 chains, one domain each | 16 chains, 6,295 flip-flops flushed | . | the same | `scripts/scan_shift.py` |
+| No unknown control output after reset | none | none, RTL and final netlist | . | the same | four-state reset simulation |
+| Hand-off views against sign-off | setup within 15 ps, hold within 5 ps | within 0.6 ps | base views | within 0.5 ps | `make check-views` |
 
 SRAM timing and power rest on typical-only macro views and are estimates.
 The open items are listed in the release notes.
@@ -65,20 +71,25 @@ The test command, which continuous integration runs, is
 
 It runs the reference model's self-test, sign-off's lock, design, bench,
 coverage and mutant checks, the flow through global placement with its
-placement checks, the floorplan and scan target check, equivalence of the
-placed netlist with the RTL, sign-off's early run on the placed DEF, the
-four-state reset simulation and the SLVT share, and then the 1.2 GHz grade's
-synthesis, placement, floorplan check, equivalence, early run and SLVT share.
-`make final` builds the layout to GDS, `make views` writes the hand-off views
-into `build/views/`, `make check-views` checks them against the sign-off run,
-and `make signoff` rebuilds everything from a clean checkout and runs the whole
-sign-off, the project's own checks and the view check. Each target takes
+placement checks, the floorplan and scan target check, the spare-cell report,
+equivalence of the placed netlist with the RTL, sign-off's early run on the
+placed DEF, the four-state reset simulation, the forced read of the revision
+bits on the placed netlist and the SLVT share, and then the 1.2 GHz grade's
+synthesis, placement, floorplan check, spare-cell report, equivalence, early
+run and SLVT share. `make final` builds the layout to GDS, `make views` writes
+the hand-off views into `build/views/`, `make check-views` checks them against
+the sign-off run, and `make signoff` rebuilds everything from a clean checkout
+and runs the whole sign-off, the project's own checks and the view check, and
+then, for the 1.0 GHz build, applies each patch in `eco/` to a copy, runs its
+metal-only ECO on the base database and signs it off with
+`signoff/fec_decoder-NAME.toml` (`build/eco/NAME`). Each target takes
 `GRADE=1g2` for the 1.2 GHz grade, which builds in folders of its own
 (`build/flow_1g2`, `build/views_1g2`) and signs off with
 `signoff/fec_decoder-1g2.toml`; without it the 1.0 GHz build is made. Every
 layout stage runs at the twelve threads of the recorded layouts, which the
 Makefile pins. Builds at four and eight threads gave the same routed DEF of
-the 1.0 GHz build byte for byte (run 013).
+the 1.0 GHz build of release 1.0 byte for byte (run 013); release 1.2 was
+built at twelve threads only.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Python 3
@@ -94,11 +105,12 @@ each step. `build/` may be a link to a folder elsewhere.
 | `model/` | Python reference model, code-table generator and case generator |
 | `rtl/` | SystemVerilog RTL, one module per file, and its file list |
 | `macros/` | Simulation models of the four SRAM macros |
-| `tb/` | Top-level testbench, reset and scan checks |
+| `tb/` | Top-level testbench, reset, scan and revision-bit checks |
+| `eco/` | Metal-only ECOs: the RTL and bench patch and the pin moves of each |
 | `tests/cases/` | Bench cases generated by the model |
 | `constraints/` | SDC of the functional and scan-shift modes, and the 1.2 GHz grade's functional SDC |
-| `flow/` | Floorplan, macro, pin, grid, scan, clock-tree and stage scripts |
-| `tools/` | Synthesis script, make include and notes of the tools |
-| `scripts/` | Floorplan, SLVT and scan-shift checks, loop and shifter reports, layout picture |
+| `flow/` | Floorplan, macro, pin, grid, scan, spare-cell, clock-tree, stage and ECO scripts |
+| `tools/` | Synthesis script, make includes, timer setting and notes of the tools |
+| `scripts/` | Floorplan, SLVT, scan-shift, spare-cell and revision-bit checks, loop and shifter reports, layout picture |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and a record of each run that decided something |
