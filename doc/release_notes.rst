@@ -97,6 +97,8 @@ Run  Content
 021  1.0 GHz base with spares: every check but design passes (13 bench runs), recorded
 022  1.2 GHz base with spares: SIGNOFF PASS with 28 checks, recorded
 023  Metal-only ECO ``metal1``: SIGNOFF PASS with 29 checks, frozen passing, recorded
+024  Release run of the 1.0 GHz base and ``metal1``: both SIGNOFF PASS, records met
+025  Release run of the 1.2 GHz base: SIGNOFF PASS, record met
 ===  ==================================================================================
 
 3. Review rows
@@ -161,7 +163,23 @@ both grades unless an item names one.
 5. Release runs
 ===============
 
-The release runs are recorded after the release commit.
+Release 1.2 is commit ``7da8431``. A ``make signoff`` from a fresh clone
+of it, with an empty build folder and an empty home folder, was run once
+for each grade (``runs/024_release.rst``).
+
+=======================  ===  ==========================================================  ===========
+Build                    Run  Result                                                      Time
+=======================  ===  ==========================================================  ===========
+1.0 GHz base and metal1  024  Base of run 021 byte for byte, SIGNOFF PASS, then the ECO   61 min 35 s
+                              of run 023 byte for byte, SIGNOFF PASS, both records met
+1.2 GHz base             025  Base of run 022 byte for byte, SIGNOFF PASS, record met     45 min 0 s
+=======================  ===  ==========================================================  ===========
+
+The project's own checks and the view check passed in both, and the
+forced read of the ECO's netlist read 0x00010201. Continuous integration
+passed on the same commit in 22 min 2 s. The three ran side by side, so
+each took longer than it would alone. The commits after the release
+commit add only the records of these runs and name the release commit.
 
 6. Release 1.1
 ==============

@@ -113,3 +113,36 @@ The shifter path table of the routed layout (``make views``) is
 ``runs/021_shifter_paths.tsv``. Its longest shifter wire is 198 um and the
 worst shifter slack +112.1 ps (row 2, backward), against 212 um in
 release 1.0.
+
+5. New checks seen to fail
+==========================
+
+Each check that release 1.2 adds was run on bad inputs before it was
+trusted. The inputs were copies of the development builds of this
+release (the tie-pair base without spares for the forced read, the 1.1
+netlists with spares for the spare checks).
+
+==============================  =====================================================================
+Check                           Bad input and what it printed
+==============================  =====================================================================
+Forced read of the revision     Bit 3's read gate input tied to 1'b0 ("7 of 8 bits can be forced,
+bits (``make metal-read``)      nothing simulated"). Bit 3's gate output cut from the multiplexer
+                                ("flips nothing"). Bits 2 and 3 swapped at the multiplexer ("bit 2
+                                flips 3"). A wrong expected value, a missing netlist and a
+                                simulator time-out.
+Spare report                    A cluster without its XOR2 ("cluster 040 lacks xor2"), 10 clusters
+(``scripts/spare_report.py``)   deleted (worst distance 53.6 um), 50 deleted (share 0.87%), a spare
+                                moved into a fence without its group, no spares, a cut DEF (exit 2).
+Floorplan and scan check        A functional flop's scan input cut (362 flops in no chain), the
+                                spare prefix removed from the settings (83 flip-flops without
+                                scan), a spare renamed out of its prefix (one flop without scan).
+Placement check                 Failed on the first spared placement on the spare flip-flops' tied
+                                clock pins (DR-31), before it learned the spare prefix.
+Metal ECO stage                 Held layers limited to M3 ("held layers changed: V3, M4"), a
+                                blocked pin ("routing violations left"), a patch that does not
+                                apply, a cell moved by 216 nm (frozen ``base_layers`` fails).
+Bench, registers run            The release 1.1 RTL (0x03 reads 0), the METAL 1 RTL with the base
+                                bench, 0x03 answered through the slow counter path, a writable
+                                REVISION.
+Bench, control_latency run      Starts placed at 10 cycles, and a crossing slowed past 64 cycles.
+==============================  =====================================================================

@@ -39,4 +39,6 @@ Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  
 021  1g0    78c43a2  GDS, sign-off       +83.8   0        +9.0   0         0    7,364  Spares, FAIL on 13 bench runs only
 022  1g2    c6a8d15  ECO, sign-off       +22.7   0        +9.2   0         0    7,443  Spares, SIGNOFF PASS, recorded
 023  eco    c6a8d15  ECO, sign-off       +83.8   0        +9.0   0         0    7,364  metal1 PASS, frozen, recorded
+024  1g0    7da8431  Clean make signoff  +83.8   0        +9.0   0         0    7,364  Release 1.2, base and ECO PASS
+025  1g2    7da8431  Clean make signoff  +22.7   0        +9.2   0         0    7,443  Release 1.2, PASS, DEF equals 022
 ===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================

@@ -16,24 +16,28 @@ estimates, sectors, syndromes and erasure lists.
 **Status: release 1.2, three databases signed off.** Release 1.2 adds a
 read-only `REVISION` register with eight metal-programmable bits and about 2%
 of spare cells to the base layers of both grades, and proves a metal-only
-change on the 1.0 GHz build (specification section 14). The 1.0 GHz base was
-signed off by run 021 on every check but the number of bench runs, which
-was fixed before the release run; its metal-only ECO `metal1`, which sets
-`METAL` to 1, ended in SIGNOFF PASS with its frozen check holding every cell,
-pin and the layers M5 to M9 (run 023); and the 1.2 GHz base (`GRADE=1g2`)
-ended in SIGNOFF PASS (run 022). The pictures show the 1.0 GHz build above and
-the grade in `doc/images/layout_1g2.png`, spares in black. The die is fixed at
-209.304 x 174.420 um (36,506.8 um2). The RTL frozen at `68834c8` changed
-only by the register. The release notes (`doc/release_notes.rst`) list what
-changed and every known limit. Release 1.1 is commit `98fd002` and release 1.0
-commit `5952b4b`; each still builds from its own commit.
+change on the 1.0 GHz build (specification section 14). Release 1.2 is commit
+`7da8431`. From a fresh clone of it, `make signoff` rebuilt the 1.0 GHz base
+byte for byte and ended in SIGNOFF PASS, then applied the metal-only ECO
+`metal1`, which sets `METAL` to 1, and signed it off in the same run, SIGNOFF
+PASS with its frozen check holding every cell, pin and the layers M5 to M9
+(run 024). `make signoff GRADE=1g2` rebuilt the 1.2 GHz base byte for byte and
+ended in SIGNOFF PASS (run 025). Both runs met the record of runs 021 to 023
+and passed the own checks and the view check. The pictures show the 1.0 GHz
+build above and the grade in `doc/images/layout_1g2.png`, spares in black. The
+die is fixed at 209.304 x 174.420 um (36,506.8 um2). The RTL frozen at
+`68834c8` changed only by the register. The release notes
+(`doc/release_notes.rst`) list what changed and every known limit. Release 1.1
+is commit `98fd002` and release 1.0 commit `5952b4b`; each still builds from
+its own commit.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results of
 the 1.0 GHz base (run 021, `runs/021_spared_base.rst`), its metal-only ECO
 (run 023, `runs/023_metal_eco.rst`) and the 1.2 GHz base (run 022,
-`runs/022_grade_spared.rst`). Sign-off measured them unless the last column
+`runs/022_grade_spared.rst`), whose layouts the release runs 024 and 025
+rebuilt byte for byte and signed off with the same figures. Sign-off measured them unless the last column
 names another source.
 
 | Target | Specification | 1.0 GHz base, run 021 | Metal ECO, run 023 | 1.2 GHz base, run 022 | Source |
