@@ -50,6 +50,7 @@ names another source.
 | REVISION | 0x00010200, ECO 0x00010201 | 0x00010200 | 0x00010201 | 0x00010200 | bench `test=registers`, forced read |
 | Cells | about 50,000, at most 100,000 | 45,794 synthesized, 54,799 placed | the same | 46,466 synthesized, 54,817 placed | sign-off |
 | Outline | 1.2:1, fixed at RTL freeze | 209.304 x 174.420 um | the same | the same | sign-off, `scripts/check_floorplan.py` |
+| Starting utilization | 46%, spares not counted | 45.97% | the same | 46.23% | `scripts/check_floorplan.py`, floorplan report |
 | Spare cells | about 2%, every cell within 25 um of a cluster | 2.03%, worst 20.1 um | the same | 2.08%, worst 18.8 um | `scripts/spare_report.py` |
 | Metal-only change | base layers, pins, outline, M5 to M9 unchanged | . | 0 cells changed, 2 nets re-routed on M2 and V1 | . | sign-off frozen check |
 | SLVT share | <= 28% of cells | 2.06% | the same | 2.61% | `scripts/slvt_share.py` |
