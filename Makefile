@@ -11,8 +11,10 @@ CONFIG   = signoff/$(SIGNOFF_NAME).toml
 THREADS = 12
 PYTHON  ?= python3
 
-# Each grade keeps its reset and scan simulations apart
-CHECKS_DIR = $(abspath $(BUILD))/checks$(if $(filter 1g2,$(GRADE)),_1g2)
+# Each grade and the derivative keep their reset and scan simulations
+# apart. The name follows GRADE alone, because the check rules are read
+# before the flow's settings.
+CHECKS_DIR = $(abspath $(BUILD))/checks$(if $(filter-out 1g0,$(or $(GRADE),1g0)),_$(GRADE))
 
 .PHONY: all test model cases bench function early slvt own-checks signoff shifter-report views picture clean
 
@@ -56,12 +58,17 @@ slvt: $(PLACED_DEF)
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-test: model function place check-floorplan spare-report equiv early xcheck metal-read-placed slvt test-grade
+test: model function place check-floorplan spare-report equiv early xcheck metal-read-placed slvt test-grade \
+      test-compact
 
-# The 1.2 GHz grade through global placement, in its own folders
-.PHONY: test-grade
+# The 1.2 GHz grade and the compact derivative through global
+# placement, each in its own folders
+.PHONY: test-grade test-compact
 test-grade:
 	$(MAKE) place check-floorplan spare-report equiv early slvt GRADE=1g2
+
+test-compact:
+	$(MAKE) place check-floorplan spare-report equiv early slvt GRADE=compact
 
 # Revision bits forced one by one on the netlist of global placement
 .PHONY: metal-read-placed

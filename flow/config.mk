@@ -66,6 +66,10 @@ export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 
+# Channel of the sector writer between the estimate column and the
+# sector buffers, in um
+export ESTIMATE_COLUMN_GAP = 10.8
+
 # ------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------
@@ -103,6 +107,7 @@ export SPARE_PREFIX          = spare_
 export SPARE_SHARE           = 0.02
 export SPARE_BIN             = 20
 export SPARE_REACH           = 25
+export SPARE_KEEP_OUT        = $(MACRO_ROWS_HALO_X)
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -126,9 +131,13 @@ export SCAN_INPUT_HOLD_MARGIN = 45
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
 
 # ------------------------------------------------------------------
-# Speed grade
+# Speed grade and derivative
 # ------------------------------------------------------------------
-# The 1.2 GHz grade changes the settings in its own file
+# The 1.2 GHz grade and the compact derivative change the settings in
+# their own files
 ifeq ($(GRADE),1g2)
 include $(PROJECT_DIR)/flow/config_1g2.mk
+endif
+ifeq ($(GRADE),compact)
+include $(PROJECT_DIR)/flow/config_compact.mk
 endif

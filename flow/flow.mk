@@ -13,7 +13,9 @@ PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # configuration.
 # The grade's routed database ends with an ECO round, which extracts
 # its parasitics afresh so that a clean build repeats it without a
-# sign-off run ahead of it.
+# sign-off run ahead of it. compact is the derivative of release 1.3,
+# the 1.0 GHz netlist in a smaller outline, with its own settings and
+# folders.
 GRADE ?= 1g0
 ifeq ($(GRADE),1g0)
 GRADE_SUFFIX :=
@@ -27,8 +29,15 @@ ECO_SPEF_DIR :=
 GRADE_SETTINGS = $(PROJECT_DIR)/flow/config_1g2.mk
 GRADE_PLACE_SCRIPTS = $(PROJECT_DIR)/flow/place_regions.tcl $(PROJECT_DIR)/flow/syndrome_band.tcl
 FLOORPLAN_CHECK_ARGS = --config $(GRADE_SETTINGS) --syndrome-band
+else ifeq ($(GRADE),compact)
+GRADE_SUFFIX := _compact
+FUNC_SDC     := $(PROJECT_DIR)/constraints/fec_decoder_func.sdc
+FINAL_STAGE  := 6_final
+GRADE_SETTINGS = $(PROJECT_DIR)/flow/config_compact.mk
+GRADE_PLACE_SCRIPTS = $(PROJECT_DIR)/flow/place_regions.tcl $(PROJECT_DIR)/flow/syndrome_band.tcl
+FLOORPLAN_CHECK_ARGS = --config $(GRADE_SETTINGS) --syndrome-band --outline compact
 else
-$(error GRADE is '$(GRADE)', not 1g0 or 1g2)
+$(error GRADE is '$(GRADE)', not 1g0, 1g2 or compact)
 endif
 SHIFT_SDC    := $(PROJECT_DIR)/constraints/fec_decoder_shift.sdc
 MODE_SDC_func  = $(FUNC_SDC)
@@ -45,6 +54,11 @@ include $(PROJECT_DIR)/tools/tools.mk
 RTL_LISTED    = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(RTL_FILE_LIST) 2>/dev/null)
 RTL_SOURCES   = $(foreach file,$(RTL_LISTED),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
 SYNTH_DIR     = $(FLOW_WORK)/synth
+
+# The derivative lays out the 1.0 GHz build's synthesized netlist
+ifeq ($(GRADE),compact)
+SYNTH_DIR     = $(PROJECT_DIR)/build/flow/synth
+endif
 SYNTH_NETLIST = $(SYNTH_DIR)/fec_decoder.v
 SYNTH_SDC     = $(FUNC_SDC)
 
@@ -281,9 +295,11 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 	    --config $(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_CHECK_ARGS) --platform $(FLOW_HOME)/platforms/asap7
 
-# Spare cells of the placed DEF, or of the DEF named in SPARE_DEF, and
-# the map of their clusters where SPARE_MAP names a file
-SPARE_DEF ?= $(PLACED_DEF)
+# Spare cells of the legal placement, or of the DEF named in SPARE_DEF,
+# and the map of their clusters where SPARE_MAP names a file. Global
+# placement leaves a few cells over the macros, which legalisation
+# moves to the rows nearby.
+SPARE_DEF ?= $(STAGES)/3_place.def
 SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeram7_64x256 fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64, \
                $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
@@ -297,6 +313,17 @@ spare-report: $(SPARE_DEF)
 
 spare-report-final: $(STAGES)/$(FINAL_STAGE).def
 	$(SPARE_REPORT) $<
+
+# Placed density of the lane strip and of each region, on the legal
+# placement and on the final DEF
+STRIP_REPORT = python3 $(PROJECT_DIR)/scripts/strip_density.py --lef $(SPARE_LEFS) --def
+
+.PHONY: strip-report strip-report-final
+strip-report: $(STAGES)/3_place.def
+	$(STRIP_REPORT) $<
+
+strip-report-final: $(STAGES)/$(FINAL_STAGE).def
+	$(STRIP_REPORT) $<
 
 equiv: $(EQUIV_DIR)/equiv.pass
 

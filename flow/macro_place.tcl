@@ -19,10 +19,11 @@ set core_middle [expr {($core_bottom + double([$core yMax]) / $dbu) / 2.0}]
 # buffers that hold repair puts there. The gap between the channel
 # buffers takes the read-channel pins and their input registers. Every
 # value is a whole number of rows and sites. The keep-out is the ring
-# free of rows that the tap step cuts around each macro.
+# free of rows that the tap step cuts around each macro. The channel
+# between the estimate column and the sector buffers is a setting.
 set keep_out       $::env(MACRO_ROWS_HALO_X)
 set rx_channel     10.8
-set writer_channel 10.8
+set writer_channel $::env(ESTIMATE_COLUMN_GAP)
 set sector_channel 21.6
 set rs_gap         8.64
 set stack_gap      [expr {2.0 * $keep_out}]
@@ -52,8 +53,48 @@ proc macro_size {inst} {
 # The macro pins sit on the left edge of each LEF view, so R0 turns
 # them west and MY east. place_macro fixes the macro and puts its pins
 # on the routing tracks.
+#
+# The router reaches the M4 pins through V4 on the M5 tracks. A track
+# that runs just inside the pin edge puts those vias against the
+# macro's own M4 supply bars, which left 315 spacing faults at one
+# register file of the compact derivative. A macro whose nearest M5
+# track inside the pin edge is closer than a quarter pitch therefore
+# moves towards its pins until the edge lies halfway between tracks.
 proc place_at {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set tracks [$grid getGridX]
+    set pitch  [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set box    [$inst getBBox]
+    if {$orient eq "R0"} {
+        set edge   [$box xMin]
+        set inside $pitch
+        foreach track $tracks {
+            if {$track >= $edge} {
+                set inside [expr {$track - $edge}]
+                break
+            }
+        }
+        set toward -1
+    } else {
+        set edge   [$box xMax]
+        set inside $pitch
+        foreach track $tracks {
+            if {$track <= $edge} { set inside [expr {$edge - $track}] }
+        }
+        set toward 1
+    }
+    if {$inside >= $pitch / 4} return
+
+    set shift [expr {$toward * ($pitch / 2 - $inside)}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -orientation $orient \
+        -location [list [expr {$x + double($shift) / $dbu}] $y]
+    puts [format "Macro placement: %s moved %+.3f um off the M5 track %.3f um inside its pins" \
+              [$inst getName] [expr {double($shift) / $dbu}] [expr {double($inside) / $dbu}]]
 }
 
 # ------------------------------------------------------------------

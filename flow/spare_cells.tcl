@@ -5,7 +5,7 @@
 
 # The hook is sourced inside a procedure, so the names that its own
 # procedures share are global
-global block dbu core spare_prefix plan_reach kinds masters layout stack row_height site_width \
+global block dbu core spare_prefix plan_reach kinds masters layout stack row_height site_width keep_outs \
        cluster_width cluster_height levels level_list orients taken fences clusters joined \
        bins bin_width bin_height
 
@@ -151,6 +151,48 @@ set columns     [expr {max(1, round($core_width / $bin_size))}]
 set tiers       [expr {max(1, round($core_height / $bin_size))}]
 set bin_width   [expr {double($core_width) / $columns}]
 set bin_height  [expr {double($core_height) / $tiers}]
+
+# Global placement leaves a few cells over a macro or its keep-out,
+# where no row is. Where the reach pass below cannot cover such a cell,
+# the cell counts at the nearest point outside every keep-out, which is
+# where legalisation puts it.
+set keep_outs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round($::env(SPARE_KEEP_OUT) * $dbu)}]
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc spare_in_keep_out {x y} {
+    foreach keep_out $::keep_outs {
+        lassign $keep_out left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { return 1 }
+    }
+    return 0
+}
+
+proc spare_legal_point {x y} {
+    if {![spare_in_keep_out $x $y]} { return [list $x $y] }
+    set best [list $x $y]
+    set best_distance Inf
+    foreach keep_out $::keep_outs {
+        lassign $keep_out left bottom right top
+        foreach point [list [list [expr {$left - 1}] $y] [list [expr {$right + 1}] $y] \
+                            [list $x [expr {$bottom - 1}]] [list $x [expr {$top + 1}]]] {
+            lassign $point px py
+            if {$px < [$::core xMin] || $px > [$::core xMax] || $py < [$::core yMin] || $py > [$::core yMax]} continue
+            if {[spare_in_keep_out $px $py]} continue
+            set distance [expr {hypot($px - $x, $py - $y)}]
+            if {$distance < $best_distance} {
+                set best $point
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
 
 set cell_area 0.0
 set bins [dict create]
@@ -457,6 +499,7 @@ proc spare_uncovered {} {
 }
 
 set far [spare_uncovered]
+set moved_cells 0
 while {[llength $far]} {
     lassign [lindex [lsort -real -decreasing -index 2 $far] 0] worst_x worst_y
     set sum_x 0.0
@@ -479,8 +522,24 @@ while {[llength $far]} {
         if {hypot($x - $cx, $y - $cy) > $plan_reach} { lappend remaining $cell }
     }
     if {[llength $remaining] == [llength $far]} {
-        utl::error FLW 875 [format "Cells near %.1f, %.1f um remain beyond the reach of every spare cluster." \
-                                [expr {$worst_x / $dbu}] [expr {$worst_y / $dbu}]]
+        if {![spare_in_keep_out $worst_x $worst_y]} {
+            utl::error FLW 875 [format "Cells near %.1f, %.1f um remain beyond the reach of every spare cluster." \
+                                    [expr {$worst_x / $dbu}] [expr {$worst_y / $dbu}]]
+        }
+        set remaining {}
+        foreach cell $far {
+            lassign $cell x y closest
+            if {[spare_in_keep_out $x $y]} {
+                lassign [spare_legal_point $x $y] x y
+                incr moved_cells
+                set closest Inf
+                foreach cluster $clusters {
+                    set closest [expr {min($closest, hypot($x - [lindex $cluster 0], $y - [lindex $cluster 1]))}]
+                }
+                if {$closest <= $plan_reach} continue
+            }
+            lappend remaining [list $x $y $closest]
+        }
     }
     set far $remaining
 }
@@ -510,6 +569,7 @@ set spare_area [expr {$count * $cluster_area}]
 puts [format "Spare cells: %d clusters (%d by bin, %d for reach) of %d cells, %.1f um2" \
           $count $bin_clusters [expr {$count - $bin_clusters}] [expr {$count * [llength $kinds] / 3}] \
           [expr {$spare_area / $dbu / $dbu}]]
+puts "Spare cells: $moved_cells cells over a keep-out counted at its edge in the reach pass"
 puts [format "Spare cells: %.2f%% of %.1f um2 of placed cells, %d x %d bins of %.1f x %.1f um" \
           [expr {100.0 * $spare_area / $cell_area}] [expr {$cell_area / $dbu / $dbu}] \
           $columns $tiers [expr {$bin_width / $dbu}] [expr {$bin_height / $dbu}]]

@@ -11,9 +11,14 @@ import os
 import re
 import sys
 
-TARGET_UTILIZATION = 0.46
 TARGET_ASPECT      = 1.2
-FROZEN_DIE         = (209.304, 174.420)
+
+# Frozen die and starting utilization of each outline. compact is the
+# derivative of release 1.3.
+OUTLINES = {
+    "specified": ((209.304, 174.420), 0.46),
+    "compact":   ((191.808, 159.840), 0.55),
+}
 SCAN_CHAINS        = 16
 CHAIN_DOMAINS      = ["clk"] * 15 + ["cfg_clk"]
 SYNC_FIRST_STAGE   = "*sync*stage_first*"
@@ -55,6 +60,10 @@ SYNDROME_COUNT     = 576
 BAND_WEST_MACROS   = "*u_chan_buf*"
 BAND_EAST_MACROS   = "*u_est_rf*"
 ROW_HEIGHT         = 0.27
+
+# The m_axis group starts at the sector buffers' keep-out and keeps
+# within this many um north of it
+STREAM_REACH = 10.0
 
 # Pins face the logic that uses them. MY (DEF FN) turns the west pin
 # edge of the views east.
@@ -262,8 +271,9 @@ def read_netlist_cells(path):
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
-def check(design, cells, lef, settings):
+def check(design, cells, lef, settings, outline):
     failures = []
+    frozen_die, target_utilization = OUTLINES[outline]
     units = design["units"]
     die_left, die_bottom, die_right, die_top = design["die"]
     die_width, die_height = (die_right - die_left) / units, (die_top - die_bottom) / units
@@ -272,16 +282,16 @@ def check(design, cells, lef, settings):
     aspect = die_width / die_height
     if abs(aspect - TARGET_ASPECT) > 0.002 * TARGET_ASPECT:
         failures.append(f"outline {die_width:.2f} x {die_height:.2f} um is {aspect:.4f} times as wide as tall")
-    if any(abs(size - frozen) > 0.001 for size, frozen in zip((die_width, die_height), FROZEN_DIE)):
+    if any(abs(size - frozen) > 0.001 for size, frozen in zip((die_width, die_height), frozen_die)):
         failures.append(f"outline {die_width:.3f} x {die_height:.3f} um is not the frozen "
-                        f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+                        f"{frozen_die[0]:.3f} x {frozen_die[1]:.3f} um")
     die_setting = [float(word) for word in settings.get("DIE_AREA", "").split()]
     if len(die_setting) != 4 or any(abs(size - frozen) > 0.001 for size, frozen in
-                                    zip((die_setting[2] - die_setting[0], die_setting[3] - die_setting[1]), FROZEN_DIE)):
+                                    zip((die_setting[2] - die_setting[0], die_setting[3] - die_setting[1]), frozen_die)):
         failures.append(f"DIE_AREA is '{settings.get('DIE_AREA')}', not the frozen outline")
     if abs(float(settings.get("DIE_ASPECT_RATIO", 0)) - TARGET_ASPECT) > 1e-6:
         failures.append(f"DIE_ASPECT_RATIO is {settings.get('DIE_ASPECT_RATIO')}")
-    if abs(float(settings.get("CORE_TARGET_UTILIZATION", 0)) - 100 * TARGET_UTILIZATION) > 1e-6:
+    if abs(float(settings.get("CORE_TARGET_UTILIZATION", 0)) - 100 * target_utilization) > 1e-6:
         failures.append(f"CORE_TARGET_UTILIZATION is {settings.get('CORE_TARGET_UTILIZATION')}")
     margin = float(settings.get("CORE_MARGIN", "nan")) * units
     core = (die_left + margin, die_bottom + margin, die_right - margin, die_top - margin)
@@ -298,8 +308,8 @@ def check(design, cells, lef, settings):
                      for c, count in cells.items() if c in lef and lef[c]["block"])
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     utilization = (cell_area + macro_area) / core_area
-    if abs(utilization - TARGET_UTILIZATION) > 0.005:
-        failures.append(f"starting utilization {100 * utilization:.1f}%, not {100 * TARGET_UTILIZATION:.0f}%")
+    if abs(utilization - target_utilization) > 0.005:
+        failures.append(f"starting utilization {100 * utilization:.1f}%, not {100 * target_utilization:.0f}%")
 
     # Macros, keep-outs and orientation
     keep_out = float(settings.get("MACRO_ROWS_HALO_X", "nan")) * units
@@ -325,6 +335,7 @@ def check(design, cells, lef, settings):
                 failures.append(f"macro {name} leaves the core")
     if len(macros) != len(MACRO_ORIENTS):
         failures.append(f"{len(macros)} macros, not {len(MACRO_ORIENTS)}")
+    failures.extend(check_macro_rules(macros, design, keep_out, outline))
     names = sorted(macros)
     for first in range(len(names)):
         a = macros[names[first]]
@@ -387,6 +398,40 @@ def check(design, cells, lef, settings):
     return failures, {"cell_area": cell_area, "macro_area": macro_area, "core_area": core_area,
                       "utilization": utilization, "die": (die_width, die_height), "aspect": aspect,
                       "chains": lengths, "spare_flops": spare_flops, "band": depths}
+
+
+def macros_matching(macros, pattern):
+    return [box for name, box in macros.items() if fnmatch.fnmatch(name, pattern)]
+
+
+def check_macro_rules(macros, design, keep_out, outline):
+    failures = []
+    units = design["units"]
+    sector = macros_matching(macros, "*u_sector_buf*")
+    estimate = macros_matching(macros, "*u_est_rf*")
+    if len(sector) != 2 or len(estimate) != 3:
+        return [f"{len(sector)} sector buffers and {len(estimate)} estimate register files"]
+
+    # The sector-stream pins stand in a group just north of the sector
+    # buffers' keep-out, whatever the outline
+    sector_top = max(box[3] for box in sector) + keep_out
+    stream = [pin["at"][1] for name, pin in design["pins"].items()
+              if fnmatch.fnmatchcase(name, "m_axis_*") and pin["at"]]
+    if not stream:
+        failures.append("no m_axis pin is placed")
+    elif min(stream) < sector_top - 0.01 * units or max(stream) > sector_top + STREAM_REACH * units:
+        failures.append(f"m_axis pins span y {min(stream) / units:.2f} to {max(stream) / units:.2f} um, "
+                        f"not within {STREAM_REACH} um north of the sector buffers' keep-out at "
+                        f"{sector_top / units:.2f} um")
+
+    # In the derivative the estimate column's keep-out meets the sector
+    # buffers' keep-out
+    if outline == "compact":
+        gap = min(box[0] for box in sector) - max(box[2] for box in estimate)
+        if abs(gap - 2 * keep_out) > 0.06 * units:
+            failures.append(f"estimate column stands {gap / units:.2f} um west of the sector buffers, "
+                            f"not against their keep-out ({2 * keep_out / units:.2f} um)")
+    return failures
 
 
 def check_band(design, lef):
@@ -590,6 +635,7 @@ def main():
     parser.add_argument("--config", required=True, action="append")
     parser.add_argument("--syndrome-band", action="store_true")
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="specified")
     arguments = parser.parse_args()
 
     try:
@@ -607,7 +653,7 @@ def main():
         print(f"FAIL cannot read the inputs: {error}")
         return 2
 
-    failures, figures = check(design, cells, lef, settings)
+    failures, figures = check(design, cells, lef, settings, arguments.outline)
     band = None
     if arguments.syndrome_band:
         band_failures, band = check_syndrome_band(design, lef, settings)
