@@ -345,23 +345,51 @@ metal-only ECO on the signed-off base database (specification, section
 and a list of pin moves in ``eco/NAME.tcl``, with a sign-off
 configuration ``signoff/fec_decoder-NAME.toml`` whose ``[frozen]`` table
 holds the base's cells, fill, pins, outline and the layers M5 to M9.
-``make signoff`` signs off the base and then each ECO, in the same run,
-and the ECO's GDS, DEF, netlist and parasitics are written to
-``build/eco/NAME/results``.
+``make signoff`` signs off the base and then each ECO, in the same run.
+The ECO's GDS, DEF, netlist and parasitics are written to
+``build/eco/NAME/results``. After the ECO's sign-off run,
+``make views-eco-NAME`` writes its hand-off views to
+``build/eco/NAME/views``.
 
 Such a fix needs new masks of the changed layers only. The stage routes
-the touched nets on M2 to M4 and fails if any layer above M4 changes, so
-a fix needs at most the masks of M1 to M4 and the vias V0 to V3, and the
-base layers, M5 to M9 and V4 to V9 are reused. The dry run ``metal1``,
-which sets ``METAL`` to 1 by moving bit 0's read gate onto its TIEHI,
-changed one M2 shape and two V1 cuts (run 023), so it needs the M2 and V1
-masks alone. A part built with it reads ``REVISION`` as 0x00010201.
+the touched nets on M2 to M4 and logs the shapes that it removed and
+added on each layer. The frozen check of the ECO's sign-off run holds
+M5 to M9 and V4 to V9 to the base, so a fix needs at most the masks of
+M1 to M4 and the vias V0 to V3. The dry run ``metal1``, which sets
+``METAL`` to 1 by moving bit 0's read gate onto its TIEHI, changed one
+M2 shape and two V1 cuts (run 023), so it needs the M2 and V1 masks
+alone. A part built with it reads ``REVISION`` as 0x00010201.
 
-The ECO's pins and outline are those of the base, as its frozen check
-shows. ``make views`` is not run on the ECO's database. The moved net is
-a constant inside the register file and reaches no port, so the base's
-LEF and Liberty views are taken for the ECO's layout, and its GDS, DEF,
-netlist and SPEF replace the base's.
+An ECO's views are partly its own and partly the base's, as the table
+below shows.
+
+===================================================  ============================
+View                                                 Source for the ECO
+===================================================  ============================
+``fec_decoder.gds``, ``.def``, ``.v``                The ECO's layout and netlist
+``fec_decoder_SS.spef``, ``fec_decoder_FF.spef``     The ECO's sign-off run
+``fec_decoder.lef``                                  The base's
+Liberty views of both modes at SS and FF             The base's
+``fec_decoder_func.sdc``, ``fec_decoder_shift.sdc``  The base's
+===================================================  ============================
+
+The dry run changes only M2 and V1 of two tie nets. Its pins and outline
+are those of the base, and the layers above M4 are held, as its frozen
+check shows. The LEF's obstructions cover M1 to M9 over the whole block,
+so the base's LEF is the ECO's abstract. The moved nets carry constants,
+so no timing arc of the block changes and the base's Liberty views serve
+the ECO. The patch changes no constraint, and the hand-off SDCs name
+neither tie net. The worst slacks of the two sign-off runs agree, as the
+table below shows.
+
+=====================  ==============  =============
+Worst slack            Base (run 021)  ECO (run 023)
+=====================  ==============  =============
+Setup, func at SS      +83.8 ps        +83.8 ps
+Setup, shift at SS     +370.2 ps       +370.2 ps
+Hold, func at FF       +9.0 ps         +9.0 ps
+Hold, shift at FF      +9.0 ps         +9.0 ps
+=====================  ==============  =============
 
 13. Make targets
 ================

@@ -140,7 +140,7 @@ Placement check                 Failed on the first spared placement on the spar
                                 clock pins (DR-31), before it learned the spare prefix.
 Metal ECO stage                 Held layers limited to M3 ("held layers changed: V3, M4"), a
                                 blocked pin ("routing violations left"), a patch that does not
-                                apply, a cell moved by 216 nm (frozen ``base_layers`` fails).
+                                apply.
 Bench, registers run            The release 1.1 RTL (0x03 reads 0), the METAL 1 RTL with the base
                                 bench, 0x03 answered through the slow counter path, a writable
                                 REVISION.
