@@ -272,3 +272,83 @@ work showed, DR-31. The plan was fixed for each of them.
 |       | flip-flop's tied clock is one, so CI failed  |          | (flow/check_place.tcl).                | first spared placement         |
 |       | at global placement once spares were in.     |          |                                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+4. Review of the compact derivative
+===================================
+
+The plan of the derivative of the specified block (specification, section
+15) was reviewed before its layout work, in one independent pass by a
+reviewer who had no part in writing it. The reviewer read the requirements
+and the whole plan, with the derivative under review, worked its area,
+pin, timing, power, clock, spare and build budgets through with the plan's
+own figures, and showed five faults, DR-32 to DR-36. The plan first put the
+derivative at 60% starting utilization and moved to 55% after DR-32. The
+cell area of the lane strip was then measured on the release 1.2 layout to
+size the outline.
+
+The table below lists these findings and one fault that the work showed,
+DR-37. The plan was fixed for each of them except DR-33, for which the
+reason is given.
+
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| ID    | Failing case                                 | Severity | Fix                                    | Covered by                     |
++=======+==============================================+==========+========================================+================================+
+| DR-32 | The macro columns do not shrink and take     | High     | The outline is derived from the lane   | The derivative's placed and    |
+|       | about 137 um of the core's width at any      |          | strip at 55% starting utilization, a   | routed runs (runs 026 and      |
+|       | size. At 60% the core loses 23% of its area  |          | die of 191.808 x 159.840 um, 16%       | 027): strip density, global    |
+|       | and the lane strip falls to about 43 x 149   |          | smaller. The strip of 49.14 x 155.52   | routing overflow and the       |
+|       | um. Its cells then fill it to 62 to 71%      |          | um is filled to 51% by the base's      | shifter table against the      |
+|       | before repair, clock tree, hold buffers and  |          | cells. The estimate column stands      | base's                         |
+|       | spares, against 38% in the base, while the   |          | against the sector buffers' keep-out   |                                |
+|       | rest of the core empties. The placer would   |          | and the syndrome rows are fenced as a  |                                |
+|       | push lanes past the estimate column, as in   |          | band through the strip (specification  |                                |
+|       | the 212 um shifter wires of release 1.0.     |          | 15.2, 15.3 and 15.5).                  |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-33 | The requirements fix 46% starting            | High as  | None. fec_decoder keeps its 46%        | The release run of make        |
+|       | utilization at RTL freeze and let no target  | raised   | outline, its locked die-area goal and  | signoff for fec_decoder (run   |
+|       | be relaxed, and the derivative starts at     |          | its signed-off layout, which make      | 028), whose outline goal is    |
+|       | 55%.                                         |          | signoff rebuilds byte for byte. The    | unchanged                      |
+|       |                                              |          | derivative is a second hard macro      |                                |
+|       |                                              |          | beside it, held to every other target  |                                |
+|       |                                              |          | by the same locked limits, with its    |                                |
+|       |                                              |          | die-area goal in its own               |                                |
+|       |                                              |          | configuration. The documents call it a |                                |
+|       |                                              |          | derivative of the specified block      |                                |
+|       |                                              |          | (specification 15.1 and 15.2).         |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-34 | The plan scaled the drop by the strap count, | Medium   | The drop is estimated by current       | The derivative's sign-off drop |
+|       | 19 to 17 straps of each rail, but the drop   |          | density, and the strap pitch over the  | check (run 027)                |
+|       | follows the current density. The same power  |          | strip is tightened only if the         |                                |
+|       | in 84% of the core and the lanes' current in |          | measured drop needs it, since each     |                                |
+|       | 75% of their area raise the density over the |          | strap there takes shifter tracks       |                                |
+|       | lanes by about a third, so the base's 1.17%  |          | (specification 15.6).                  |                                |
+|       | becomes about 1.6%, and 2.1% at a bound of   |          |                                        |                                |
+|       | 1.8 times. Both are within 3%.               |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-35 | With the derivative signed off by a command  | Medium   | make signoff keeps its meaning for the | The release runs of all three  |
+|       | of its own, a plain make signoff can pass    |          | specified block and its ECO. A miss of | builds (runs 028, 029 and 030) |
+|       | while the derivative misses a target, and    |          | any build stands in signoff/pending    |                                |
+|       | the miss need not reach the pending list.    |          | under its configuration's name, the    |                                |
+|       |                                              |          | README gives each build's verdict, and |                                |
+|       |                                              |          | each build has its own release run     |                                |
+|       |                                              |          | from a fresh clone (specification      |                                |
+|       |                                              |          | 15.8).                                 |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-36 | Spans centred as before put the centre of    | Low      | Pins keep their rules relative to the  | The floorplan check of pin     |
+|       | the 71 m_axis pins at about 74 um on the     |          | macros, and the m_axis group starts at | sides and positions, seen to   |
+|       | shorter east edge. That is beside the        |          | the sector buffers' keep-out and stays | fail on the base's placed DEF  |
+|       | sector-buffer pair, which reaches 86 um with |          | within 10 um north of it               | checked as the derivative (on  |
+|       | its keep-out, rather than north of it, so    |          | (specification 15.3).                  | outline, utilization and       |
+|       | the port registers stand 12 um across the    |          |                                        | estimate-column gap), and the  |
+|       | keep-out.                                    |          |                                        | m_axis port paths in the       |
+|       |                                              |          |                                        | derivative's sign-off (run     |
+|       |                                              |          |                                        | 027)                           |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
+| DR-37 | With the estimate column against the sector  | Low      | The spare step counts a cell over a    | The derivative's placement     |
+|       | buffers' keep-out, global placement left a   |          | macro or its keep-out at the nearest   | (run 026), and the spare       |
+|       | cell of the sector writer over u_sector_buf0 |          | point outside every keep-out, where    | placement of the 1.0 GHz base, |
+|       | at (113.8, 55.7 um). The spare step found no |          | legalisation puts it (specification    | which the rebuild of run 028   |
+|       | place for a cluster within its 25 um reach   |          | 15.7).                                 | repeats byte for byte          |
+|       | and stopped (FLW-0875) in the first          |          |                                        |                                |
+|       | placement of the derivative.                 |          |                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------+--------------------------------+
