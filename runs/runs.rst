@@ -8,8 +8,8 @@ Runs of the Block
 ==================
 
 The table below lists every run that decided something. Grade 1g0 is the
-1.0 GHz build, 1g2 the 1.2 GHz grade and eco a metal-only ECO on the
-1.0 GHz build. Slacks are the worst of all modes
+1.0 GHz build, 1g2 the 1.2 GHz grade, eco a metal-only ECO on the
+1.0 GHz build and cmp the compact derivative. Slacks are the worst of all modes
 and corners that the run timed, in ps. Area is the
 standard-cell area without fill, in um2. A record of each run stands beside
 this table under its number.
@@ -41,4 +41,6 @@ Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  
 023  eco    c6a8d15  ECO, sign-off       +83.8   0        +9.0   0         0    7,364  metal1 PASS, frozen, recorded
 024  1g0    7da8431  Clean make signoff  +83.8   0        +9.0   0         0    7,364  Release 1.2, base and ECO PASS
 025  1g2    7da8431  Clean make signoff  +22.7   0        +9.2   0         0    7,443  Release 1.2, PASS, DEF equals 022
+026  cmp    e84db45  GDS                 +45.3   0        .      5         0    7,395  Three floorplans, third routes clean
+027  cmp    e84db45  GDS, sign-off       +59.3   0        +8.3   5         0    7,395  Derivative, SIGNOFF PASS, recorded
 ===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================

@@ -29,6 +29,21 @@ fec_decoder-1g2,setup_slack_ns,0.022729
 fec_decoder-1g2,synth_cells,46466
 fec_decoder-1g2,timed_endpoints,28910
 fec_decoder-1g2,wire_length_um,533157
+fec_decoder-compact,bench_cycles,24755
+fec_decoder-compact,bench_sector_cycles,3456
+fec_decoder-compact,cell_area_um2,7395.4
+fec_decoder-compact,core_area_um2,29158.1
+fec_decoder-compact,die_area_um2,30658.6
+fec_decoder-compact,excepted_endpoints,368
+fec_decoder-compact,exceptions,20
+fec_decoder-compact,hold_slack_ns,0.008268
+fec_decoder-compact,max_delays_ns,1
+fec_decoder-compact,period_ns,1
+fec_decoder-compact,power_mw,86.6079
+fec_decoder-compact,setup_slack_ns,0.059346
+fec_decoder-compact,synth_cells,45794
+fec_decoder-compact,timed_endpoints,28910
+fec_decoder-compact,wire_length_um,524903
 fec_decoder-metal1,bench_cycles,24755
 fec_decoder-metal1,bench_sector_cycles,3456
 fec_decoder-metal1,cell_area_um2,7364.24
