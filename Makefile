@@ -145,8 +145,9 @@ check-views:
 # ------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------
-# doc/images/layout.png, and layout_1g2.png of the 1.2 GHz grade, are
-# generated here from the routed DEF and are never edited by hand
+# doc/images/layout.png, layout_1g2.png of the 1.2 GHz grade and
+# layout_compact.png of the derivative are generated here from the
+# routed DEF and are never edited by hand
 PICTURE_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE     = doc/images/layout$(GRADE_SUFFIX).png
 

@@ -24,21 +24,30 @@ the 1.0 GHz build and a 1.2 GHz grade (``clk`` at 0.8333 ns), which is
 built with ``GRADE=1g2`` (specification, section 13). Their views have the
 same names and ports, and the chip takes the set of the grade it clocks.
 
+The block also comes as a compact derivative, a second hard macro with the
+same RTL, netlist, ports, macros, constraints and limits at 1.0 GHz in a
+smaller outline, 191.808 x 159.840 um. Its pins keep their sides and order
+but not their coordinates. It is built with ``GRADE=compact``
+(specification, section 15), and section 13 gives what differs.
+
 The measured figures in these notes come from the sign-off runs of the
 recorded layouts of release 1.2, run 021 for the 1.0 GHz build and run
 022 for the 1.2 GHz grade in ``runs/``, unless a section names another
-run. Release 1.2 adds the revision register and spare cells to both
-grades (sections 11 and 12). Figures
-that rest on the SRAM macros' views are estimates (section 8).
+run. The derivative's figures come from its own sign-off run, run 027.
+Release 1.2 adds the revision register and spare cells to both grades
+(sections 11 and 12). Figures that rest on the SRAM macros' views are
+estimates (section 8).
 
 2. Views
 ========
 
 ``make views`` builds the hand-off views from the routed design and writes
-them to ``build/views/``, and ``make views GRADE=1g2`` writes those of the
-1.2 GHz grade to ``build/views_1g2/``. ``make check-views`` then reads them
-in a fresh session with the kit's libraries alone and compares them with
-the grade's sign-off run (section 9). The views are listed below.
+them to ``build/views/``. ``make views GRADE=1g2`` writes those of the
+1.2 GHz grade to ``build/views_1g2/``, and ``make views GRADE=compact``
+those of the compact derivative to ``build/views_compact/`` (section 13.7).
+``make check-views`` then reads them in a fresh session with the kit's
+libraries alone and compares them with the sign-off run of the same build
+(section 9). The views are listed below.
 
 +-----------------------------------+----------------------------------------------------------------+
 | File                              | Content                                                        |
@@ -80,12 +89,13 @@ macro.
 The hand-off SDCs are written from the routed session. They count every
 port budget from one register clock pin per clock, the one whose arrival
 is nearest the mean arrival at the port registers at both SS and FF.
-The pins are named in the SDCs themselves (on the layout of run 021,
-``u_ldpc_ctrl.bank_flags1[46]`` for ``clk`` and
-``u_config_regs.count_capture[12]`` for ``cfg_clk``, and on the grade's
-layout of run 022 ``g_lane[19].u_lane.estimate_out[2]`` and
-``u_cfg_reset_sync.stage_second``). The SDCs need no file of the project or
-of its sign-off tool.
+The pins are named in the SDCs themselves. On the layout of run 021 they
+are ``u_ldpc_ctrl.bank_flags1[46]`` for ``clk`` and
+``u_config_regs.count_capture[12]`` for ``cfg_clk``, on the grade's layout
+of run 022 ``g_lane[19].u_lane.estimate_out[2]`` and
+``u_cfg_reset_sync.stage_second``, and on the derivative's layout of run
+027 ``u_ldpc_ctrl.lane_no_flip[8]`` and ``u_config_regs.count_capture[23]``.
+The SDCs need no file of the project or of its sign-off tool.
 
 3. Outline and pins
 ===================
@@ -391,20 +401,226 @@ Hold, func at FF       +9.0 ps         +9.0 ps
 Hold, shift at FF      +9.0 ps         +9.0 ps
 =====================  ==============  =============
 
-13. Make targets
+13. Compact derivative
+======================
+
+The compact derivative lays out the netlist of the 1.0 GHz build again in
+a smaller outline, for chips that need the decoder in less area
+(specification, section 15). Its ports, registers, clocks, resets, port
+budgets, constraints and scan chains are those of the preceding sections,
+and it runs at 1.0 GHz only. This section gives what differs from
+``fec_decoder``, with the figures of the derivative's sign-off run (run
+027) and its own checks.
+
+The derivative reads the same ``REVISION`` as ``fec_decoder``
+(0x00010200), so software cannot tell the two apart. A chip that must know
+which layout it carries has to record that in its own identification. The
+metal-only ECO of section 12 is made on the 1.0 GHz build only.
+
+13.1 Outline and pins
+---------------------
+
+The die is 191.808 x 159.840 um (30,658.6 um2), 1.2 times as wide as tall
+and 16.0% smaller than that of ``fec_decoder``. The core lies 2.16 um
+inside it on every side (187.488 x 155.520 um). The macros keep the
+placement rules of the specified block, with the estimate column against
+the sector buffers' keep-out. Their lower left corners in die coordinates,
+as the routed DEF gives them, are listed below.
+
+=====================  ==================  =======  ======  ===========
+Instance               Macro               x (um)   y (um)  Orientation
+=====================  ==================  =======  ======  ===========
+u_chan_buf0.u_macro    fakeram7_64x256       2.160  27.744  FN
+u_chan_buf1.u_macro    fakeram7_64x256       2.160  85.344  FN
+u_est_rf0.u_macro      fakeregfile_64x64    88.868  98.256  N
+u_est_rf1.u_macro      fakeregfile_64x64    88.868  65.952  N
+u_est_rf2.u_macro      fakeregfile_64x64    88.868  33.600  N
+u_sector_buf0.u_macro  fakeram7_256x256    101.570   2.160  FN
+u_sector_buf1.u_macro  fakeram7_256x256    156.398   2.160  N
+u_rs_syn_rf.u_macro    fakeregfile_128x64  126.460  94.800  FN
+u_rs_era_rf.u_macro    fakeregfile_128x64  156.398  94.800  N
+=====================  ==================  =======  ======  ===========
+
+``u_sector_buf0`` and ``u_rs_syn_rf`` stand 0.022 um toward their pins
+from the rule's position, so that no M5 track lies just inside their pin
+edges (run 026).
+
+The pins keep the sides, order, layers and pitches of section 3, and their
+placement follows the macros rather than the coordinates of
+``fec_decoder`` (specification, section 15.3). The register port is
+centred over the estimate column. The ``m_axis`` group starts at the
+sector buffers' keep-out (y 88.32 um) and stays within 10 um north of it,
+and the pass-through pins stay over the channel-buffer column, so these
+two groups keep the ranges of ``fec_decoder``. The other groups move with
+the macros. The pins are grouped by edge as below, with coordinates taken
+as in section 3.
+
+=====  ====================  =====================================  =====  ==========  ==================
+Edge   Interface             Ports                                  Layer  Pitch (um)  Range (um)
+=====  ====================  =====================================  =====  ==========  ==================
+North  Pass-through inputs   wp_in_*                                M5          0.096  x 6.108 to 31.356
+North  Register port         reg_*, cfg_clk, cfg_rst_n              M5          0.096  x 89.34 to 96.64
+North  Core clock and reset  clk, rst_n                             M5          0.384  x 95.92 to 96.30
+South  Pass-through outputs  wp_out_*                               M5          0.096  x 6.108 to 31.356
+South  Test                  scan_en, test_mode, scan_in, scan_out  M5          0.384  x 61.98 to 74.65
+West   Read channel          rx_*                                   M4          0.096  y 78.92 to 80.84
+East   Sector stream         m_axis_*                               M4          0.096  y 88.33 to 95.05
+=====  ====================  =====================================  =====  ==========  ==================
+
+The chip must therefore place the derivative with its own LEF, since the
+LEF of ``fec_decoder`` matches neither its outline nor its pins. As in
+``fec_decoder``, the LEF obstructs M1 to M9 over the whole block.
+
+13.2 Clocks
+-----------
+
+The derivative's clock trees follow the same plan and start at the same
+pins. The insertion delay and the spread at the port registers, measured
+as in section 4, are compared with those of the 1.0 GHz build in the
+table below. The chip's clock tree must allow for the derivative's own
+figures.
+
+=============  =========  ========  ========  ==================================
+Build          Clock      SS        FF        Spread at the port registers, SS
+=============  =========  ========  ========  ==================================
+1.0 GHz build  clk        226.0 ps  133.2 ps  8.5 ps
+1.0 GHz build  cfg_clk    115.2 ps  62.7 ps   2.6 ps
+Derivative     clk        236.4 ps  139.4 ps  13.4 ps
+Derivative     cfg_clk    75.9 ps   41.4 ps   0.4 ps
+=============  =========  ========  ========  ==================================
+
+Both spreads stay within the specification's limit of 5% of the clock
+period.
+
+13.3 Power and drop
+-------------------
+
+The derivative has the grid of ``fec_decoder`` at the same strap pitch.
+Its narrower core takes 17 straps of ``VDD`` and 18 of ``VSS`` on M9, 1.6
+um wide at a pitch of 10.8 um over the full core height, and these are its
+supply pins.
+
+Sign-off's power of the workload run at TT is 86.6 mW, against 85.9 mW for
+the 1.0 GHz build. It is made up of 66.0 mW in the macros (Liberty views
+and the specification's estimates), 4.1 mW of clock network, 8.5 mW of
+sequential and 8.1 mW of combinational cells.
+
+Sign-off measured a static drop of 1.24% (8.7 mV) on ``VDD`` over its 17
+pin shapes and 1.11% on ``VSS`` over its 18, with the worst point at
+``u_est_rf0``. The 1.0 GHz build drops 1.17%. The plan had estimated about
+1.6% from the higher current density over the narrower lane strip
+(specification, section 15.6). The measured drop did not need a tighter
+strap pitch, so the pitch is that of ``fec_decoder``. The macros' power
+rests on their typical-only views and the specification's estimates, so
+the power and the drop are estimates (section 8). To stay within the
+block's 3%, the chip's grid may drop at most 1.76% of the supply up to the
+derivative's M9 pins.
+
+13.4 Timing
+-----------
+
+The derivative is signed off under the same constraints and port budgets
+as ``fec_decoder`` (section 5). The worst slacks of its sign-off run are
+compared with those of the 1.0 GHz build in the table below.
+
+=====================  =======================  ====================
+Worst slack            1.0 GHz build (run 021)  Derivative (run 027)
+=====================  =======================  ====================
+Setup, func at SS      +83.8 ps                 +59.3 ps
+Setup, shift at SS     +370.2 ps                +379.1 ps
+Hold, func at FF       +9.0 ps                  +8.3 ps
+Hold, shift at FF      +9.0 ps                  +8.3 ps
+=====================  =======================  ====================
+
+The derivative's worst setup path lies inside the RS solver, from
+``u_rs_solver.cycle[3]`` to ``u_rs_solver.modified[2][2]``. Its worst hold
+path runs from the ``wp_in_data[73]`` input into the pass-through's first
+stage.
+
+``make check-views GRADE=compact`` read the derivative's views alone. Its
+735 LEF pins equal the routed DEF's ports by name, layer and position,
+``VDD`` and ``VSS`` lie on M9 only, and the obstructions cover the core on
+M1 to M7. The worst slacks of the views agreed with sign-off within 0.1 ps
+in every mode and corner, as the table below shows.
+
+===============  ===========  ==============  ==========  =============
+Mode and corner  Setup views  Setup sign-off  Hold views  Hold sign-off
+===============  ===========  ==============  ==========  =============
+func, SS         59.4 ps      59.3 ps         32.3 ps     32.2 ps
+func, FF         306.6 ps     306.6 ps        8.3 ps      8.3 ps
+shift, SS        379.1 ps     379.1 ps        32.3 ps     32.2 ps
+shift, FF        693.4 ps     693.5 ps        8.3 ps      8.3 ps
+===============  ===========  ==============  ==========  =============
+
+13.5 Shifter paths
+------------------
+
+The derivative's shifter table (``fec_decoder_shifter_paths.tsv`` in its
+views, kept as ``runs/027_shifter_paths_compact.tsv``) lists the same
+1,344 paths as that of ``fec_decoder``. The table below sums up its
+endpoint paths beside those of the 1.0 GHz build.
+
+===================  ===================================  ==================================
+Figure               1.0 GHz build (run 021)              Derivative (run 027)
+===================  ===================================  ==================================
+Longest wire         198.0 um (row 2, backward, lane 10)  347.9 um (row 0, forward, lane 1)
+Mean wire            117.6 um                             137.4 um
+Worst shifter slack  +112.1 ps (row 2, backward, lane 6)  +92.2 ps (row 2, backward, lane 0)
+===================  ===================================  ==================================
+
+The wires are longer because global placement put about half of the
+lanes' registers (1,026 of 2,048) outside the lane strip (specification,
+section 15.4), most of them beyond the estimate column above the sector
+buffers and as far east as the RS syndrome register file. The cells of
+the forward rotation follow them, so paths to lanes inside the strip grow
+as well. Every shifter path still has at least 92 ps of slack. A
+placement density of 0.65 and a fence holding the lanes in the strip
+were routed and not taken (run 026).
+
+13.6 Test, revision bits and spares
+-----------------------------------
+
+The 16 scan chains of section 10 hold 412 to 415 flip-flops in each
+``clk`` chain, and the project's scan shift simulation flushed all 6,295
+flip-flops through them on the derivative's routed netlist. The tie pairs
+of the revision bits stand under the register port at x 92.6 to 93.5 um,
+y 155.5 to 157.4 um. The base layers hold 81 spare clusters of 1,134
+cells, 2.02% of the placed cell area, and every cell lies within 17.4 um
+of a cluster. The map of the cluster centres is
+``runs/027_spare_map_compact.tsv``.
+
+13.7 Views
+----------
+
+``make views GRADE=compact`` writes the derivative's views to
+``build/views_compact/``, with the file names of section 2. They describe
+the derivative's own layout, so they are not interchangeable with the
+views of ``fec_decoder``. The LEF, GDS, DEF and SPEF hold another outline,
+other pin positions and other wiring, and the Liberty views and SDCs hold
+the derivative's own timing and reference registers. A chip takes the
+whole set of the block that it places.
+
+14. Make targets
 ================
 
 The table below gives the make target that writes or checks each
 hand-off item.
 
-====================  ===============================================================
-Target                Result
-====================  ===============================================================
-``make final``        Routed layout and GDS in the flow's build folder
-``make views``        Every file of section 2 in ``build/views/``
-``GRADE=1g2``         Added to any target, the same for the 1.2 GHz grade, in
-                      ``build/flow_1g2/`` and ``build/views_1g2/``
-``make check-views``  The view check of section 9
-``make signoff``      All of the above from a clean checkout, the whole sign-off run
-                      and the project's own checks
-====================  ===============================================================
+============================  ===============================================================
+Target                        Result
+============================  ===============================================================
+``make final``                Routed layout and GDS in the flow's build folder
+``make views``                Every file of section 2 in ``build/views/``
+``GRADE=1g2``                 Added to any target, the same for the 1.2 GHz grade, in
+                              ``build/flow_1g2/`` and ``build/views_1g2/``
+``GRADE=compact``             Added to any target, the same for the compact derivative, in
+                              ``build/flow_compact/`` and ``build/views_compact/``
+``make check-views``          The view check of section 9
+``make views-eco-NAME``       The GDS, DEF, netlist and SPEF of the ECO ``NAME`` in
+                              ``build/eco/NAME/views``, after its sign-off run (section 12)
+``make strip-report``         Placed density of the lane strip and of each region around it,
+                              on the legal placement
+``make strip-report-final``   The same on the final DEF
+``make signoff``              All of the above from a clean checkout, the whole sign-off run
+                              and the project's own checks
+============================  ===============================================================

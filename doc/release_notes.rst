@@ -7,7 +7,236 @@
 fec_decoder Release Notes
 ==========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 adds a compact derivative of ``fec_decoder`` for chips that
+need the decoder in less area. The routed 1.0 GHz base of release 1.2
+leaves much of its outline unused. Global routing fills 19.48% of its
+signal tracks, and its lane strip holds cells at 38% density. The
+derivative lays out the same netlist, with the same nine macros,
+constraints, clocks, port budgets and locked limits at 1.0 GHz, in an
+outline of 191.808 x 159.840 um, 16.0% smaller. The area is recovered by
+the floorplan alone. ``fec_decoder`` keeps its outline and its signed-off
+layout, and the derivative is a second hard macro beside it. The release
+also changes the metal-only ECO stage, which now runs again by content,
+leaves its verdicts to sign-off and writes hand-off views. The 1.0 GHz
+base and the 1.2 GHz grade rebuild byte for byte with the changed scripts
+(run 026).
+
+The changes of the release are listed below.
+
+* ``GRADE=compact`` selects the derivative in every make target. It has
+  its own settings (``flow/config_compact.mk``), build and view folders
+  (``build/flow_compact``, ``build/views_compact``) and sign-off
+  configuration (``signoff/fec_decoder-compact.toml``), which includes the
+  locked limits and adds a die-area goal of 30,659 um2. It lays out the
+  1.0 GHz build's synthesized netlist and has no synthesis of its own.
+  ``make signoff GRADE=compact`` builds it and signs it off with its own
+  checks and views.
+* The derivative's estimate column stands against the sector buffers'
+  keep-out (``ESTIMATE_COLUMN_GAP`` 4.32 um instead of 10.8 um), and its
+  syndrome rows are fenced as the band of the 1.2 GHz grade through the
+  middle of the lane strip. Its grid is the mesh of ``fec_decoder`` at the
+  same pitches, with 17 ``VDD`` and 18 ``VSS`` straps on M9.
+* ``scripts/check_floorplan.py --outline compact`` requires the
+  derivative's frozen die, 55% starting utilization within 0.5% and the
+  estimate column's gap of 4.32 um. In every build it holds the
+  ``m_axis`` pins to the macros rather than to coordinates: the group must
+  start at the sector buffers' keep-out and stay within 10 um north of it.
+* ``scripts/strip_density.py`` reports the placed density of the lane
+  strip and of each region around it. ``make strip-report`` runs it on the
+  legal placement and ``make strip-report-final`` on the final DEF.
+* ``flow/macro_place.tcl`` moves a macro whose nearest M5 track inside its
+  pin edge is closer than a quarter pitch (12 nm) toward its pins, until
+  the edge lies halfway between tracks. In the derivative an M5 track
+  2 nm inside the pin edge of ``u_rs_syn_rf`` had left 315 M4 spacing
+  faults (run 026). Only ``u_sector_buf0`` and ``u_rs_syn_rf`` of the
+  derivative move, by 0.022 um, and no macro of the specified outline
+  moves.
+* The spare step counts a cell that global placement leaves over a macro
+  or its keep-out at the nearest point outside every keep-out, where
+  legalisation puts it (DR-37). ``scripts/spare_report.py`` reads the
+  legal placement (``3_place.def``) in every build, because such cells
+  had read a worst reach of 28.2 um on the global placement.
+* Continuous integration takes the derivative through global placement,
+  its floorplan check, spare report, equivalence, early run and SLVT share
+  (``make test-compact``).
+* The metal-only ECO stage runs again only when the content of the base
+  files that it reads changes, by a SHA-256 stamp, and no longer when only
+  their dates change. It gives no verdict of its own and logs the touched
+  nets and the shapes removed and added on each layer. The frozen check of
+  the ECO's sign-off run judges the cells, pins and held layers.
+  ``make views-eco-NAME`` writes the ECO's GDS, DEF, netlist and SPEF as
+  hand-off views (integration notes, section 12).
+* Specification section 15 gives the plan of the derivative, DR-32 to
+  DR-37 of the design review its findings, and section 13 of the
+  integration notes what a chip needs to place it.
+
+2. Targets and results
+======================
+
+The table below compares the area and the lane strip of the derivative
+with those of ``fec_decoder``. The starting utilizations are counted on
+the release 1.2 netlist (specification, section 15.2). The routed figures
+of ``fec_decoder`` come from run 021 and those of the derivative from run
+026.
+
+==================================  =================  =================
+Quantity                            ``fec_decoder``    Derivative
+==================================  =================  =================
+Die (um)                            209.304 x 174.420  191.808 x 159.840
+Die area (um2)                               36,506.8  30,658.6 (-16.0%)
+Core area (um2)                              34,867.8           29,158.1
+Starting utilization                           45.97%             54.97%
+Lane strip area (um2)                          10,232              7,642
+Lane strip density, routed                      38.4%              51.6%
+Signal track use at global routing             19.48%             26.70%
+==================================  =================  =================
+
+The table below compares the specification's targets with the figures of
+the derivative's sign-off run, run 027. Sign-off measured them unless the
+last column names another source.
+
+========================================  =============================  ==================================  ==============================
+Target                                    Specification                  Derivative, run 027                 Source
+========================================  =============================  ==================================  ==============================
+Setup at SS, 0.63 V, 100 C, 5% OCV        slack >= 0                     +59.3 ps                            sign-off, func SS
+Hold at SS and FF, both modes             slack >= 0                     +8.3 ps (FF)                        sign-off
+Register-port clock                       250 MHz                        met                                 sign-off
+Sector interval at the pass limit         <= 3,456 cycles                3,456                               bench ``test=workload``
+CONTROL latency                           64 cycles                      met (1.0 ns)                        bench ``test=control_latency``
+REVISION                                  0x00010200                     0x00010200                          bench, forced read
+Cells, synthesized and placed             about 50,000                   45,794, 55,069                      sign-off
+Outline of the derivative                 1.2:1, <= 30,659 um2           191.808 x 159.840 um, 30,658.6 um2  sign-off, floorplan check
+Starting utilization of the derivative    55%, within 0.5%               54.97%                              floorplan check
+Spare share, worst distance to a cluster  about 2%, <= 25 um             2.02%, 17.4 um                      ``scripts/spare_report.py``
+Utilization before and after spares       (reported)                     59.03%, 59.53%                      ``scripts/spare_report.py``
+SLVT share                                <= 28% of cells                2.80%                               ``scripts/slvt_share.py``
+Static IR drop, specified SRAM power      <= 3% per rail                 1.24%                               sign-off (estimate)
+Power at TT with the workload             (none)                         86.6 mW                             sign-off (estimate)
+DRC, LVS, routing, layers                 clean, M1 to M7 signals        clean                               sign-off
+Port skew at the port registers           5% of the clk period           13.4 ps                             sign-off
+Line and branch coverage                  >= 90%                         100%, 99.7%                         sign-off
+Mutants, all and control                  26 of 30, 14 of 20             26/30, 19/20                        sign-off
+Scan                                      16 chains, one domain each     16 chains, 6,295 flip-flops         scan shift simulation
+Unknown control outputs after reset       none                           none                                four-state simulation
+Hand-off views against sign-off           within 15 ps setup, 5 ps hold  within 0.1 ps                       ``make check-views``
+Shifter paths, longest wire, worst slack  (reported)                     347.9 um, +92.2 ps                  shifter table
+========================================  =============================  ==================================  ==============================
+
+The runs of the release are listed below.
+
+===  ==================================================================================
+Run  Content
+===  ==================================================================================
+026  First layouts of the derivative: three attempts to a clean route, two floorplans
+027  Sign-off of the derivative: FAIL on the record alone, then SIGNOFF PASS, recorded
+028  Release run of ``make signoff`` (1.0 GHz base and ``metal1``): see ``runs/runs.rst``
+029  Release run of ``make signoff GRADE=1g2``: see ``runs/runs.rst``
+030  Release run of ``make signoff GRADE=compact``: see ``runs/runs.rst``
+===  ==================================================================================
+
+3. Review rows
+==============
+
+The plan of specification section 15 was reviewed before its layout work.
+Its findings DR-32 to DR-36 and one fault found in the work, DR-37, are
+rows of the design review: the macro columns that do not shrink, which
+moved the plan from 60% to 55% starting utilization (DR-32), the 46%
+fixed at RTL freeze, which stays with ``fec_decoder`` (DR-33), the drop
+scaled by the strap count instead of the current density (DR-34), a
+``make signoff`` that could pass while the derivative misses (DR-35), the
+``m_axis`` pins centred beside the sector buffers (DR-36), and the spare
+step stopping on a cell over ``u_sector_buf0`` (DR-37).
+
+4. Known limits and open items
+==============================
+
+The limits below stand in the release. None fails a check. They hold for
+every build unless an item names one.
+
+* The SRAM macros have typical-only Liberty views, so every path through
+  a macro, their power and the drop are estimates, and the GDS holds empty
+  cells in their place (integration notes, sections 7 and 8). At 1.2 GHz
+  the locked SRAM estimates are not scaled to the clock. Scaled by hand,
+  the grade's drop would read about 1.43%.
+* The derivative starts at 55%, not at the 46% fixed at RTL freeze, and
+  is therefore a derivative of the specified block rather than the block
+  itself. ``fec_decoder`` keeps 46% and its locked die-area goal (DR-33).
+* The derivative's shifter wires are longer than those of the 1.0 GHz
+  base: the longest endpoint wire is 347.9 um against 198.0 um, the mean
+  137.4 um against 117.6 um, and the worst shifter slack +92.2 ps against
+  +112.1 ps. About half of the lanes' registers lie outside the lane
+  strip, most beyond the estimate column above the sector buffers, and the
+  forward rotation's cells follow them. Two floorplans that pull the lanes
+  back were routed and not taken (run 026): a placement density of 0.65
+  lost 20 ps of setup and still left lanes outside the strip, and a fence
+  of the lanes beside the band raised global-routing overflow from 5 to
+  308 tracks and the mean shifter wire from 138 to 159 um.
+* The derivative reads the same ``REVISION`` as ``fec_decoder``,
+  0x00010200, because its RTL is unchanged, so software cannot tell the
+  two layouts apart. A chip that needs to must carry its own
+  identification.
+* The metal-only ECO flow starts from the 1.0 GHz base alone. Only pin
+  moves exist so far, and a patch onto spares was not tried. The stage has
+  no fallback for a fix that needs neighbours ripped up. The ECO's LEF,
+  Liberty views and SDCs are the base's, which serves a fix that moves no
+  port and changes no timing arc, as the dry run does.
+* ``make signoff`` stops at the first failing step, so a failing base
+  hides the ECO's verdict.
+* The first case of the "Metal ECO stage" row in run 021's table of
+  checks seen to fail (held layers limited to M3) exercised the stage's
+  own check of the held layers, which release 1.3 removed. The frozen
+  check of the ECO's sign-off run now holds those layers.
+* Five mutants survive the two draws, the same in all four
+  configurations: a core-reset term of a syndrome-row clock-gate enable,
+  a channel-buffer read select, the settings acknowledge, and two
+  equivalent ones, the RS solver's case 10 and bit 0's read select of
+  ``REVISION`` (``tb/README.rst``, section 6).
+* The ``control_latency`` run assumes that an idle decoder starts a
+  codeword three ``clk`` edges after its last beat (specification, section
+  7.2). A later start would weaken the run without failing it.
+* The workload's RS traffic is almost all errors-only decoding (383 of 384
+  RS codewords have an overflowed erasure list). Erasure decoding is
+  covered by the shorter cases.
+* The thinnest hold margins are +9.0 ps (1.0 GHz, the ``reg_wdata[8]``
+  input), +9.2 ps (1.2 GHz, scan hops of the pass-through) and +8.3 ps
+  (derivative, the ``wp_in_data[73]`` input), within 2 ps of the flow's
+  10 ps hold margin. The grade's setup margin is +22.7 ps, on the
+  ``m_axis_tready`` input.
+* 1.2 GHz: the band did not shorten the shifter paths, and the loop closes
+  by synthesis at the grade's clock (release 1.1).
+* 1.2 GHz: the early run on the synthesized netlist reports the four
+  scan-port exceptions as matching no path before the chains are stitched.
+  The item stands in ``signoff/pending`` as a tool item
+  (``early/fec_decoder-1g2:exceptions:paths``), and the early run on the
+  stitched placement stands in for it.
+* The Makefile pins the layout stages at twelve threads, at which the
+  layouts of releases 1.2 and 1.3 were built. Other counts were not tried
+  in either release.
+* The kit has no LVS deck, so sign-off's LVS traces the GDS's metal to the
+  cells' pins, and it has no antenna rules. Equivalence is proved with
+  ``scan_en`` and ``test_mode`` low.
+* LANES is fixed at 32. The 16-lane build is not in the RTL.
+
+5. Release runs
+===============
+
+Each build of release 1.3 is rebuilt and signed off by its own ``make
+signoff`` from a fresh clone of the release commit, with an empty build
+folder and an empty home folder. Their verdicts are given in the table of
+runs.
+
+===========================  ===  ==============================  =====================
+Build                        Run  Command                         Result
+===========================  ===  ==============================  =====================
+1.0 GHz base and ``metal1``  028  ``make signoff``                see ``runs/runs.rst``
+1.2 GHz base                 029  ``make signoff GRADE=1g2``      see ``runs/runs.rst``
+Compact derivative           030  ``make signoff GRADE=compact``  see ``runs/runs.rst``
+===========================  ===  ==============================  =====================
+
+6. Release 1.2
 ==============
 
 Release 1.2 makes ``fec_decoder`` ready for metal-only fixes. It adds a
@@ -61,8 +290,8 @@ The changes of the release are listed below.
 * Specification section 14 gives the plan, and DR-26 to DR-31 of the
   design review its findings.
 
-2. Targets and results
-======================
+7. Targets and results of release 1.2
+=====================================
 
 The table compares the specification's targets with the three signed-off
 databases. Sign-off measured them unless the last column names another
@@ -80,7 +309,7 @@ Cells, synthesized and placed             about 50,000             45,794, 54,79
 Spare share, worst distance to a cluster  about 2%, <= 25 um       2.03%, 20.1 um    the same      2.08%, 18.8 um    ``scripts/spare_report.py``
 Utilization before and after spares       (reported)               49.27%, 49.69%    the same      49.48%, 49.92%    ``scripts/spare_report.py``
 Cells changed, nets re-routed by the ECO  none, touched nets only  .                 0, 2          .                 sign-off frozen check
-Layers changed by the ECO                 none above M4            .                 M2, V1        .                 ECO stage, frozen check
+Layers changed by the ECO                 none above M4            .                 M2, V1        .                 sign-off frozen check
 Static IR drop, specified SRAM power      <= 3% per rail           1.17%             1.17%         1.35%             sign-off (estimate)
 Power at TT with the workload             (none)                   85.9 mW           85.9 mW       98.4 mW           sign-off (estimate)
 DRC, LVS, routing, layers                 clean, M1 to M7 signals  clean             clean         clean             sign-off
@@ -101,18 +330,18 @@ Run  Content
 025  Release run of the 1.2 GHz base: SIGNOFF PASS, record met
 ===  ==================================================================================
 
-3. Review rows
-==============
+8. Review rows of release 1.2
+=============================
 
-The plan of section 14 was reviewed before its RTL and layout work. Its
-findings DR-26 to DR-30 and one fault found in the work, DR-31, are rows
-of the design review: the bench's map without REVISION (DR-26), the ECO
-left out of ``make signoff`` (DR-27), a constant folded past a kept tie
-pair (DR-28), spare flip-flops failing the own scan check (DR-29),
-dont_touch on spare flip-flops and reconnected pins (DR-30), and the
-placement check failing on the spares' tied clocks (DR-31).
+The plan of specification section 14 was reviewed before its RTL and
+layout work. Its findings DR-26 to DR-30 and one fault found in the work,
+DR-31, are rows of the design review: the bench's map without REVISION
+(DR-26), the ECO left out of ``make signoff`` (DR-27), a constant folded
+past a kept tie pair (DR-28), spare flip-flops failing the own scan check
+(DR-29), dont_touch on spare flip-flops and reconnected pins (DR-30), and
+the placement check failing on the spares' tied clocks (DR-31).
 
-4. Known limits and open items
+9. Known limits of release 1.2
 ==============================
 
 The limits below stand in the release. None fails a check. They hold for
@@ -160,8 +389,8 @@ both grades unless an item names one.
   ``scan_en`` and ``test_mode`` low.
 * LANES is fixed at 32. The 16-lane build is not in the RTL.
 
-5. Release runs
-===============
+10. Release runs of 1.2
+=======================
 
 Release 1.2 is commit ``7da8431``. A ``make signoff`` from a fresh clone
 of it, with an empty build folder and an empty home folder, was run once
@@ -181,8 +410,8 @@ passed on the same commit in 22 min 2 s. The three ran side by side, so
 each took longer than it would alone. The commits after the release
 commit add only the records of these runs and name the release commit.
 
-6. Release 1.1
-==============
+11. Release 1.1
+===============
 
 Release 1.1 adds a 1.2 GHz grade of ``fec_decoder`` for a faster drive and
 corrects three statements of the 1.0 documents. The grade is the frozen
@@ -214,8 +443,8 @@ The changes of the release are listed below.
 * Continuous integration also takes the grade through global placement,
   its floorplan check, equivalence, early run and SLVT share.
 
-7. Corrections to the 1.0 documents
-===================================
+12. Corrections to the 1.0 documents
+====================================
 
 * The specification's section 9.3 said that the units are placed by
   region and that the syndrome rows run through the middle of the lanes.
@@ -239,8 +468,8 @@ The changes of the release are listed below.
   ``rx_valid``, ``m_axis_tready`` and ``wp_in_valid`` enter a few gates
   first (section 11.2, DR-20). This was found in the grade's review.
 
-8. Targets and results of release 1.1
-=====================================
+13. Targets and results of release 1.1
+======================================
 
 The table compares the specification's targets with the figures of the
 grade's sign-off run, run 018, and of run 011 for the 1.0 GHz build.
@@ -279,8 +508,8 @@ Run  Content
 018  ECO round's database: SIGNOFF PASS with 28 checks, figures recorded
 ===  ==================================================================================
 
-9. Known limits of release 1.1
-==============================
+14. Known limits of release 1.1
+===============================
 
 The limits below stand in the release. None fails a check, and each is
 written down where its cause is recorded. They hold for both grades
@@ -338,7 +567,7 @@ unless an item names one.
   not in the RTL, and its cell count of about 31,500 is an estimate from
   unit syntheses (run 001).
 
-10. Release runs of 1.1
+15. Release runs of 1.1
 =======================
 
 Release 1.1 is commit ``98fd002``. A ``make signoff`` from a fresh clone
@@ -359,7 +588,7 @@ integration took 12 min 3 s. The commits after the
 release commit add only the records of these runs and name the
 release commit.
 
-11. Release 1.0
+16. Release 1.0
 ===============
 
 Release 1.0 handed over ``fec_decoder`` at 1.0 GHz: the RTL and its
