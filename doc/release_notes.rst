@@ -132,9 +132,9 @@ Run  Content
 ===  ==================================================================================
 026  First layouts of the derivative: three attempts to a clean route, two floorplans
 027  Sign-off of the derivative: FAIL on the record alone, then SIGNOFF PASS, recorded
-028  Release run of ``make signoff`` (1.0 GHz base and ``metal1``): see ``runs/runs.rst``
-029  Release run of ``make signoff GRADE=1g2``: see ``runs/runs.rst``
-030  Release run of ``make signoff GRADE=compact``: see ``runs/runs.rst``
+028  Release run of ``make signoff``: base and ``metal1`` SIGNOFF PASS, exit 0
+029  Release run of ``make signoff GRADE=1g2``: SIGNOFF PASS, exit 0
+030  Release run of ``make signoff GRADE=compact``: SIGNOFF PASS, exit 0
 ===  ==================================================================================
 
 3. Review rows
@@ -223,18 +223,21 @@ every build unless an item names one.
 5. Release runs
 ===============
 
-Each build of release 1.3 is rebuilt and signed off by its own ``make
-signoff`` from a fresh clone of the release commit, with an empty build
-folder and an empty home folder. Their verdicts are given in the table of
-runs.
+Release 1.3 is commit ``1ed2b68``. Each build was rebuilt and signed off
+by its own ``make signoff`` from a fresh clone of it, with an empty build
+folder and an empty home folder (``runs/028_release.rst``). Every layout
+came out byte for byte as its recorded run's, every sign-off ended in
+SIGNOFF PASS with its record met, and the own checks and view checks
+passed. Continuous integration passed alone on the same commit in 16 min
+51 s.
 
-===========================  ===  ==============================  =====================
+===========================  ===  ==============================  ===================================
 Build                        Run  Command                         Result
-===========================  ===  ==============================  =====================
-1.0 GHz base and ``metal1``  028  ``make signoff``                see ``runs/runs.rst``
-1.2 GHz base                 029  ``make signoff GRADE=1g2``      see ``runs/runs.rst``
-Compact derivative           030  ``make signoff GRADE=compact``  see ``runs/runs.rst``
-===========================  ===  ==============================  =====================
+===========================  ===  ==============================  ===================================
+1.0 GHz base and ``metal1``  028  ``make signoff``                Both SIGNOFF PASS, 64 min 24 s
+1.2 GHz base                 029  ``make signoff GRADE=1g2``      SIGNOFF PASS, 36 min 17 s
+Compact derivative           030  ``make signoff GRADE=compact``  SIGNOFF PASS, 36 min 58 s
+===========================  ===  ==============================  ===================================
 
 6. Release 1.2
 ==============

@@ -43,4 +43,7 @@ Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  
 025  1g2    7da8431  Clean make signoff  +22.7   0        +9.2   0         0    7,443  Release 1.2, PASS, DEF equals 022
 026  cmp    e84db45  GDS                 +45.3   0        .      5         0    7,395  Three floorplans, third routes clean
 027  cmp    e84db45  GDS, sign-off       +59.3   0        +8.3   5         0    7,395  Derivative, SIGNOFF PASS, recorded
+028  1g0    1ed2b68  Clean make signoff  +83.8   0        +9.0   0         0    7,364  Release 1.3, base and ECO PASS
+029  1g2    1ed2b68  Clean make signoff  +22.7   0        +9.2   0         0    7,443  Release 1.3, PASS, DEF equals 022
+030  cmp    1ed2b68  Clean make signoff  +59.3   0        +8.3   5         0    7,395  Release 1.3, PASS, DEF equals 027
 ===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================

@@ -22,14 +22,17 @@ constraints and locked limits at 1.0 GHz in a die of 191.808 x 159.840 um
 starting utilization (specification section 15). `fec_decoder` keeps its
 46% outline, its goals and its signed-off layout. Each build's verdict:
 
-| Build | Command | Verdict | Run |
-|---|---|---|---|
-| 1.0 GHz base, specified outline | `make signoff` | SIGNOFF PASS | 021, record met in 024 |
-| Metal-only ECO `metal1` on that base | `make signoff` (same run) | SIGNOFF PASS, frozen 14 of 14 | 023 |
-| 1.2 GHz grade, specified outline | `make signoff GRADE=1g2` | SIGNOFF PASS | 022 |
-| Compact derivative, 1.0 GHz | `make signoff GRADE=compact` | SIGNOFF PASS | 027 |
+| Build | Command | Verdict | Recorded run | Release run |
+|---|---|---|---|---|
+| 1.0 GHz base, specified outline | `make signoff` | SIGNOFF PASS | 021 | 028 |
+| Metal-only ECO `metal1` on that base | `make signoff` (same run) | SIGNOFF PASS, frozen 14 of 14 | 023 | 028 |
+| 1.2 GHz grade, specified outline | `make signoff GRADE=1g2` | SIGNOFF PASS | 022 | 029 |
+| Compact derivative, 1.0 GHz | `make signoff GRADE=compact` | SIGNOFF PASS | 027 | 030 |
 
-The release runs of 1.3 from a fresh clone are recorded in `runs/`. The
+Release 1.3 is commit `1ed2b68`. From fresh clones of it, with empty
+build and home folders, each `make signoff` above rebuilt its layout byte
+for byte, ended in SIGNOFF PASS with the record met, and passed the own
+checks and the view check (runs 028 to 030, `runs/028_release.rst`). The
 pictures show the 1.0 GHz build above, the grade in
 `doc/images/layout_1g2.png` and the derivative in
 `doc/images/layout_compact.png`, spares in black. The release notes
@@ -43,8 +46,8 @@ The table compares the specification's targets with the measured results of
 the 1.0 GHz base (run 021, `runs/021_spared_base.rst`), its metal-only ECO
 (run 023, `runs/023_metal_eco.rst`), the 1.2 GHz base (run 022,
 `runs/022_grade_spared.rst`) and the compact derivative (run 027,
-`runs/027_compact_signoff.rst`). Release runs rebuild each layout byte
-for byte and sign it off with the same figures. Sign-off measured them
+`runs/027_compact_signoff.rst`), whose layouts the release runs 028 to
+030 rebuilt byte for byte and signed off with the same figures. Sign-off measured them
 unless the last column names another source.
 
 | Target | Specification | 1.0 GHz base, run 021 | Metal ECO, run 023 | 1.2 GHz base, run 022 | Compact derivative, run 027 | Source |
