@@ -207,11 +207,6 @@ every build unless an item names one.
   ``m_axis_tready`` input.
 * 1.2 GHz: the band did not shorten the shifter paths, and the loop closes
   by synthesis at the grade's clock (release 1.1).
-* 1.2 GHz: the early run on the synthesized netlist reports the four
-  scan-port exceptions as matching no path before the chains are stitched.
-  The item stands in ``signoff/pending`` as a tool item
-  (``early/fec_decoder-1g2:exceptions:paths``), and the early run on the
-  stitched placement stands in for it.
 * The Makefile pins the layout stages at twelve threads, at which the
   layouts of releases 1.2 and 1.3 were built. Other counts were not tried
   in either release.
