@@ -139,6 +139,13 @@ rst_n      Reset, active low             Asynchronous, synchronised inside to cl
 cfg_rst_n  Reset, active low             Asynchronous, synchronised inside to cfg_clk
 =========  =================  =========  ==================================================
 
+``cfg_clk`` needs no phase relation to ``clk``, and one divided from
+``clk``'s source with aligned edges is allowed. ``cfg_clk`` may be stopped
+between register accesses and outside its reset. The core keeps decoding
+with its copy of ``CONTROL`` meanwhile. ``clk`` may run slower than its
+grade's frequency, down to 500 MHz, and every figure in ``clk`` cycles
+holds.
+
 Either reset may be asserted and released at any time, alone or with the
 other, and a pulse must cover at least three rising edges of its running
 clock. What each reset alone does is given in the interface manual,

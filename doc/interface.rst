@@ -53,7 +53,8 @@ scan_out           out  16     .         Scan chain outputs
 ===============
 
 A beat is transferred in a ``clk`` cycle in which ``rx_valid`` and
-``rx_ready`` are both high. A sector is 3,456 beats, and ``rx_last`` marks
+``rx_ready`` are both high. ``rx_valid`` may fall without a transfer, and
+``rx_data``, ``rx_last`` and ``rx_id`` are read only in a transfer. A sector is 3,456 beats, and ``rx_last`` marks
 its last. The sector takes the ``rx_id`` of its first beat. The ``rx_id`` of a dropped
 beat is ignored.
 
@@ -97,10 +98,10 @@ returned before the write at ``ID``, ``CONTROL``, ``STATUS`` and
 ``REVISION``, and zero at every other address. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack`` in the next cycle or later. A new request may start once
 ``reg_ack`` is low. A write takes effect in the register file in the cycle
-in which ``reg_ack`` rises. Reads of ``ID``, ``CONTROL``, ``STATUS`` and
-``REVISION`` are acknowledged within four ``cfg_clk`` cycles of the
-request. Counter reads
-wait for the core's answer (section 4.4), unless the core is in reset.
+in which ``reg_ack`` rises. A counter read while ``CORE_IN_RESET`` is
+clear is acknowledged within eight ``cfg_clk`` cycles and four ``clk``
+cycles of the request, and every other access within four ``cfg_clk``
+cycles.
 
 4.2 Register map
 ----------------
@@ -108,12 +109,12 @@ wait for the core's answer (section 4.4), unless the core is in reset.
 Addresses are register numbers. An address not listed reads as zero and
 ignores writes, and is acknowledged as usual.
 
-=======  ==============  ======  ==========  ================================================
+=======  ==============  ======  ==========  ========================================================================
 Address  Name            Access  Reset       Content
-=======  ==============  ======  ==========  ================================================
+=======  ==============  ======  ==========  ========================================================================
 0x00     ID              RO      0x44464543  Block identifier
 0x01     CONTROL         RW      0x00000010  [4:0] PASS_LIMIT, [8] OVERFLOW_FAIL
-0x02     STATUS          RO      .           [0] CORE_IN_RESET
+0x02     STATUS          RO      .           [0] CORE_IN_RESET, ``rst_n`` inverted through two ``cfg_clk`` flip-flops
 0x03     REVISION        RO      0x00010200  [7:0] METAL, [15:8] MINOR, [23:16] MAJOR
 0x10     CODEWORDS       RO      0           LDPC codewords ended
 0x11     CODEWORDS_FAIL  RO      0           LDPC codewords ended at the pass limit with a nonzero syndrome
@@ -122,7 +123,7 @@ Address  Name            Access  Reset       Content
 0x14     RS_FAIL         RO      0           Uncorrectable RS codewords
 0x15     SECTORS         RO      0           Sectors sent (counted at the tlast transfer)
 0x16     FRAMING_ERRORS  RO      0           Sectors sent with m_axis_tuser[0] set
-=======  ==============  ======  ==========  ================================================
+=======  ==============  ======  ==========  ========================================================================
 
 ``PASS_LIMIT`` holds 1 to 16. A write of 0 stores 1, and a write above 16
 stores 16. ``OVERFLOW_FAIL`` set makes an RS codeword whose erasure list has
@@ -137,7 +138,9 @@ layers alone (Dulnain-FEC Read-Path Decoder Specification, section 14).
 
 Counters are 32 bits wide, wrap at 2^32, ignore writes and are cleared by
 the core reset only. ``CODEWORDS``, ``CODEWORDS_FAIL`` and ``PASSES`` count
-at each codeword end, including codewords of a sector that never completes.
+a codeword within eight ``clk`` cycles after its final stop test
+(specification, section 4.5), including codewords of a sector that never
+completes.
 ``RS_CORRECTED`` counts the bytes changed at all 36 positions of an RS
 codeword, parity positions included, although the parity bytes never leave
 the block. An erased byte whose solved error value is zero is not counted.
@@ -151,7 +154,9 @@ decoder takes the pass limit from the copy when a codeword starts, and the
 RS solver takes the overflow policy when it starts a sector. A codeword
 that starts at least 64 ``clk`` cycles after ``reg_ack`` of a ``CONTROL``
 write rose uses the new value. One that starts earlier uses the old or the
-new value.
+new value. A sector whose last codeword starts at least 64 ``clk`` cycles
+after ``reg_ack`` of a ``CONTROL`` write rose is solved with the new
+overflow policy.
 
 4.4 Counter reads
 -----------------
@@ -175,16 +180,21 @@ fourth, and after ``rst_n`` rises the fourth edge is the first that no
 longer clears it and the first at which ``rx_ready`` can rise. A beat taken
 at the third edge is lost with the rest of the sector.
 
-A core reset alone (``rst_n``) clears the packer, decoder, RS path and
-counters. Beats accepted before it acts are lost. A sector being sent stops
-without ``tlast`` (the sink shares the core reset). The register file keeps
-its contents and ``reg_ack`` answers as usual, with counters read as zero
-while the core is in reset. The pass-through is not reset and keeps its
-two-cycle latency on every beat.
+A core reset alone (``rst_n``) clears the packer, ending a drop after a
+missing ``rx_last``, and the decoder, RS path and counters. Beats accepted
+before it acts are lost. A sector being sent stops without ``tlast`` (the
+sink shares the core reset). The register file keeps its contents and
+``reg_ack`` answers as usual, with counters read as zero while the core is
+in reset. The pass-through is not reset and keeps its two-cycle latency on
+every beat.
 
 A register-port reset alone (``cfg_rst_n``) returns ``CONTROL`` to its
-default and drops a request in progress (``reg_ack`` low). The core keeps
-decoding, and receives the default settings through the settings crossing.
+default and drops a request in progress (``reg_ack`` low). A request that
+is still high when the register port leaves reset is then performed as a
+new request. The core keeps decoding, and receives the default settings
+through the settings crossing, which runs on through the reset, so a
+codeword that starts at least 64 ``clk`` cycles after the register file is
+cleared uses the default.
 
 After either reset ends, the first beat, request or read may come in the
 first cycle after the block leaves reset. ``rx_ready`` rises in that cycle

@@ -39,7 +39,7 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NL
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The register files have no layout of their own
+# The nine kit macros, SRAMs and register files, have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 
 # ------------------------------------------------------------------
