@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. runs.rst
-.. Table of the layout and sign-off runs of fec_decoder
+.. Table of the runs of fec_decoder
 .. ------------------------------------------------------------------
 
 ==================
@@ -46,4 +46,5 @@ Run  Grade  Commit   Stage reached       WNS     TNS      Hold   Overflow  DRC  
 028  1g0    1ed2b68  Clean make signoff  +83.8   0        +9.0   0         0    7,364  Release 1.3, base and ECO PASS
 029  1g2    1ed2b68  Clean make signoff  +22.7   0        +9.2   0         0    7,443  Release 1.3, PASS, DEF equals 022
 030  cmp    1ed2b68  Clean make signoff  +59.3   0        +8.3   5         0    7,395  Release 1.3, PASS, DEF equals 027
+031  1g0    6cc1647  RTL simulation      .       .        .      .         .    .      Buffer reuse timeline, sink hold 612
 ===  =====  =======  ==================  ======  =======  =====  ========  ===  =====  ======================================
