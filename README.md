@@ -35,8 +35,10 @@ for byte, ended in SIGNOFF PASS with the record met, and passed the own
 checks and the view check (runs 028 to 030, `runs/028_release.rst`). The
 pictures show the 1.0 GHz build above, the grade in
 `doc/images/layout_1g2.png` and the derivative in
-`doc/images/layout_compact.png`, spares in black. The release notes
-(`doc/release_notes.rst`) list what changed and every known limit.
+`doc/images/layout_compact.png`, spares in black. Commits after it change
+documents, comments, run records and the pending list only, so these runs
+stand for them. The release notes (`doc/release_notes.rst`) list what
+changed and every known limit.
 Release 1.2 is commit `7da8431`, release 1.1 commit `98fd002` and release
 1.0 commit `5952b4b`; each still builds from its own commit.
 
